@@ -1,0 +1,83 @@
+yosys -import
+source flow/common.tcl
+set start [clock seconds]
+file mkdir $build_dir
+
+# KIT CELLS AND MACROS
+# The clock gate and the SRAMs enter as black boxes from their Liberty.
+foreach lib [concat $libs(ss,LVT) [lrange $libs(ss) [llength $libs(ss,LVT)] end]] {
+    if {[file exists $lib]} {
+        read_liberty -lib $lib
+    }
+}
+
+# READ
+set slang_args [list --top $level --ignore-assertions --no-implicit-memories]
+if {$level eq "fqu_top"} {
+    # The tile is hardened on its own and stays a black box with its ports.
+    lappend slang_args --blackboxed-module fqu_tile
+}
+read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
+hierarchy -check -top $level
+
+# COARSE
+synth -top $level -flatten -run :fine
+
+# FINE
+# Adders stay generic gates for ABC to map by delay, rather than the
+# kit's full and half adder cells.
+synth -top $level -flatten -noabc -run fine:check
+opt -purge
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire -move-to-cell {t:$_*DFF*}
+
+# FLOPS
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# LOGIC
+set constraints_file $build_dir/1_synth.abc.constr
+set channel [open $constraints_file w]
+puts $channel "set_driving_cell $buffer_cell"
+puts $channel "set_load 3.9"
+close $channel
+set liberty_args {}
+foreach lib $libs(ss,LVT) {
+    lappend liberty_args -liberty $lib
+}
+abc -D $clock_period -constr $constraints_file {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# TIES AND BUFFERS
+splitnets
+hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
+insbuf -buf $buffer_cell A Y
+opt_clean -purge
+
+# CHECKS
+check -assert -mapped
+set flops [tee -q -s result.string select -list t:*DFF* t:*SDF* %u t:*DHL* %u t:*DLL* %u t:DFFHQN* %d]
+if {[string trim $flops] ne ""} {
+    error "flops outside DFFHQN: $flops"
+}
+
+# REPORT
+set report $build_dir/1_synth.rpt
+set stat_args {}
+foreach lib [concat $libs(ss,LVT) [lrange $libs(ss) [llength $libs(ss,LVT)] end]] {
+    if {[file exists $lib]} {
+        lappend stat_args -liberty $lib
+    }
+}
+tee -q -o $report stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+set channel [open $report a]
+puts $channel "Synthesis of $level took [expr {[clock seconds] - $start}] s."
+close $channel
