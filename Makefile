@@ -1,0 +1,103 @@
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+TILE := build/fqu_tile
+TOP := build/fqu_top
+VIEWS := $(TILE)/views/fqu_tile.lef $(TILE)/views/fqu_tile_ss.lib $(TILE)/views/fqu_tile_tt.lib $(TILE)/views/fqu_tile_ff.lib
+
+# STAGE INPUTS
+# Each stage hashes the content of what it reads. Helpers of a level are the
+# files in flow/LEVEL/ other than the numbered stage scripts.
+RTL = $(sort $(wildcard rtl/*.sv))
+SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
+FLOW_SCRIPTS = flow/common.tcl $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*),$(wildcard flow/$(1)/*))
+constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
+stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
+
+# One OpenROAD stage: level, stage, input file.
+define openroad_stage
+	@echo "$(1) $(2)"
+	@FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$@ FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/$(1)/$(2).tcl \
+	  > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+endef
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all tile top clean FORCE
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile
+.PHONY: synth-top floorplan-top pdn-top place-top
+
+all: tile top
+
+tile: place-tile views-tile
+top: place-top
+
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+pdn-tile: $(TILE)/3_pdn.odb
+place-tile: $(TILE)/4_place.odb
+views-tile: $(VIEWS)
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_place.odb
+
+# SYNTHESIS
+build/%/1_synth.hash: FORCE
+	@scripts/stage_hash.sh $@ $(RTL) $(SYNTH_SCRIPTS)
+
+build/%/1_synth.v: build/%/1_synth.hash
+	@echo "$* 1_synth"
+	@FLOW_LEVEL=$* $(YOSYS) -c flow/synth.tcl > build/$*/1_synth.log 2>&1 \
+	  || { tail -n 30 build/$*/1_synth.log; exit 1; }
+	@tail -n 1 build/$*/1_synth.rpt
+
+# FLOORPLAN
+# The top reads the tile as a macro, so it waits for the tile's views.
+$(TOP)/2_floorplan.hash: $(VIEWS)
+
+build/%/2_floorplan.hash: build/%/1_synth.v FORCE
+	@scripts/stage_hash.sh $@ $< $(call stage_inputs,$*,2_floorplan) $(if $(filter fqu_top,$*),$(VIEWS))
+
+build/%/2_floorplan.odb: build/%/2_floorplan.hash
+	$(call openroad_stage,$*,2_floorplan,build/$*/1_synth.v)
+
+# POWER GRID
+build/%/3_pdn.hash: build/%/2_floorplan.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(call stage_inputs,$*,3_pdn)
+
+build/%/3_pdn.odb: build/%/3_pdn.hash
+	$(call openroad_stage,$*,3_pdn,build/$*/2_floorplan.odb)
+
+# PLACEMENT
+build/%/4_place.hash: build/%/3_pdn.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(call stage_inputs,$*,4_place)
+
+build/%/4_place.odb: build/%/4_place.hash
+	$(call openroad_stage,$*,4_place,build/$*/3_pdn.odb)
+
+# TILE VIEWS
+# Each Liberty view comes from a session with its corner alone loaded.
+$(TILE)/views.hash: $(TILE)/4_place.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
+
+$(VIEWS) &: $(TILE)/views.hash
+	@mkdir -p $(TILE)/views
+	@for corner in ss tt ff; do \
+	  echo "fqu_tile views $$corner"; \
+	  FLOW_LEVEL=fqu_tile FLOW_IN=$(TILE)/4_place.odb FLOW_OUT=$(TILE)/views FLOW_CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
+	    > $(TILE)/views_$$corner.log 2>&1 || { tail -n 30 $(TILE)/views_$$corner.log; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(TILE) $(TOP)
+
+FORCE:

@@ -1,0 +1,47 @@
+source flow/common.tcl
+
+set corner $::env(FLOW_CORNER)
+set views_dir $::env(FLOW_OUT)
+file mkdir $views_dir
+
+read_db $::env(FLOW_IN)
+read_timing_views $corner
+source $rc_script
+
+# CLOCKS
+# A database from before the clock tree has the port driving the sinks
+# directly, and its clock stays ideal. After the tree it is propagated.
+set clock_tree_built 0
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+    if {[string match {*BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set clock_tree_built 1
+    }
+}
+
+# CONSTRAINTS
+read_sdc $constraints_dir/func.sdc
+read_sdc $constraints_dir/scan.sdc
+
+# The view carries the scan arcs as well as the functional ones, so the scan
+# enable is left free. The top derates the block as one cell, so the view
+# carries no derate of its own.
+unset_case_analysis [get_ports scan_en]
+unset_timing_derate
+
+# VIEWS
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+    write_verilog $views_dir/$level.v
+}
+
+# REPORT
+set report [open $build_dir/views_$corner.rpt w]
+puts $report "level          $level"
+puts $report "corner         $corner"
+puts $report "source         $::env(FLOW_IN)"
+puts $report "clock tree     [expr {$clock_tree_built ? "propagated" : "ideal"}]"
+puts $report "liberty        $views_dir/${level}_$corner.lib"
+close $report
