@@ -5,10 +5,12 @@ file mkdir $build_dir
 
 # KIT CELLS AND MACROS
 # The clock gate and the SRAMs enter as black boxes from their Liberty.
-foreach lib [concat $libs(ss,LVT) [lrange $libs(ss) [llength $libs(ss,LVT)] end]] {
-    if {[file exists $lib]} {
-        read_liberty -lib $lib
-    }
+set cell_libs $libs(ss,LVT)
+foreach macro $sram_macros {
+    lappend cell_libs $lib_dir/$macro.lib
+}
+foreach lib $cell_libs {
+    read_liberty -lib $lib
 }
 
 # READ
@@ -19,6 +21,19 @@ if {$level eq "fqu_top"} {
 }
 read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top $level
+
+if {$level eq "fqu_top"} {
+    # The frontend leaves the tile's default parameters on its instances, and
+    # the netlist readers downstream refuse parameters on a macro.
+    set tile_parameters {}
+    set dump [tee -q -s result.string dump t:fqu_tile]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+        lappend tile_parameters $name
+    }
+    foreach name [lsort -unique $tile_parameters] {
+        setparam -unset $name t:fqu_tile
+    }
+}
 
 # COARSE
 synth -top $level -flatten -run :fine
@@ -31,7 +46,7 @@ opt -purge
 
 # REGISTER NAMES
 splitnets
-yosys rename -wire -move-to-cell {t:$_*DFF*}
+yosys rename -wire -move-to-cell -suffix _reg {t:$_*DFF*}
 
 # FLOPS
 set dont_use_args {}
@@ -71,10 +86,8 @@ if {[string trim $flops] ne ""} {
 # REPORT
 set report $build_dir/1_synth.rpt
 set stat_args {}
-foreach lib [concat $libs(ss,LVT) [lrange $libs(ss) [llength $libs(ss,LVT)] end]] {
-    if {[file exists $lib]} {
-        lappend stat_args -liberty $lib
-    }
+foreach lib $cell_libs {
+    lappend stat_args -liberty $lib
 }
 tee -q -o $report stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

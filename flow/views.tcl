@@ -20,6 +20,8 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # CONSTRAINTS
+# The SDC leaves the clock pin without a driving cell for the views.
+set block_views 1
 read_sdc $constraints_dir/func.sdc
 read_sdc $constraints_dir/scan.sdc
 

@@ -16,10 +16,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-# The clock pin has no driving cell, because the tile's Liberty view would
-# count that cell into every arc and the top's clock tree drives the pin.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
 set_load 5 [all_outputs]
+
+# The clock pin's driver is left out while the tile's Liberty views are
+# written, because a view counts that cell into every one of its arcs.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [get_ports clk]
+}
 
 # FEEDER AND RETURN PORTS
 # The feeder's launch registers and the merge's capture registers sit up to

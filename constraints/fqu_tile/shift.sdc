@@ -16,8 +16,7 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-# The clock pin has no driving cell, as in functional mode.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
 # FEEDER AND RETURN PORTS
