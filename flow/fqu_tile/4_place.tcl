@@ -1,0 +1,33 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_IN)
+read_timing_views ss
+read_sdc $constraints_dir/func.sdc
+source $rc_script
+set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment M2-M5 0.25
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# GLOBAL PLACEMENT
+# A first pass without pins places the cells, the pins then move to the
+# cells that they serve within their groups, and the timing-driven pass
+# places everything again.
+set density 0.65
+global_placement -skip_io -density $density
+source flow/fqu_tile/pins.tcl
+global_placement -timing_driven -routability_driven -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_OUT)
+
+source flow/place_report.tcl
