@@ -9,6 +9,7 @@ module fqu_merge (
   input  logic [7:0][4:0]  ret_index,
   input  logic [7:0][95:0] ret_data,
 
+  output logic             record_chosen,
   output logic             record_valid,
   output logic [127:0]     record_data,
   input  logic             record_ready
@@ -16,12 +17,14 @@ module fqu_merge (
 
   logic [1:0] oldest_wave;
   logic       merge_store;            // store of the oldest wave
-  logic       advance;                // last record of the oldest wave leaves
+  logic       advance;                // last record of the oldest wave chosen
 
   assign merge_store = oldest_wave[0];
 
   // RESULT INTAKE
   // Tiles return lanes in wave order, so four results per tile close its wave.
+  // The ready looks at the oldest wave before this cycle's advance, which
+  // keeps the record loop out of it and costs a tile one cycle per wave.
   logic [7:0]      take;
   logic [7:0][1:0] tile_wave;
   logic [7:0][1:0] tile_lane;
@@ -43,11 +46,7 @@ module fqu_merge (
       end else begin
         tile_wave[t] <= wave_next;
         tile_lane[t] <= tile_lane[t] + 2'(take[t]);
-        if (advance) begin
-          ret_ready[t] <= distance == 2'd1 || distance == 2'd2;
-        end else begin
-          ret_ready[t] <= distance == 2'd0 || distance == 2'd1;
-        end
+        ret_ready[t] <= distance == 2'd0 || distance == 2'd1;
       end
     end
   end
@@ -62,6 +61,8 @@ module fqu_merge (
 
   for (genvar s = 0; s < 2; s++) begin : g_store
     for (genvar i = 0; i < 32; i++) begin : g_slot
+      logic [94:0] data;
+
       assign slot_write[s][i] = take[i % 8] && ret_index[i % 8][4:3] == 2'(i / 8) && tile_wave[i % 8][0] == 1'(s);
 
       fqu_clock_gate u_gate (
@@ -70,8 +71,6 @@ module fqu_merge (
         .test_enable (scan_en),
         .gated_clk   (slot_clock[s][i])
       );
-
-      logic [94:0] data;
 
       always_ff @(posedge slot_clock[s][i]) begin
         data <= ret_data[i % 8][94:0];
@@ -86,108 +85,168 @@ module fqu_merge (
   end
 
   // SLOT STATE
+  // A finished store is released one cycle after its last record is chosen.
+  // No tile can write it before then, because the ready is registered after
+  // the oldest wave moves on.
   logic [1:0][31:0] filled;
   logic [1:0][31:0] pending;          // active lanes not yet in a record
+  logic [1:0][31:0] pending_next;
+  logic             release_store;
+  logic             release_valid;
+  logic [1:0]       written;          // store took a result last cycle
   logic [31:0]      match;
   logic             emit;
+
+  for (genvar s = 0; s < 2; s++) begin : g_pending
+    assign pending_next[s] = emit && merge_store == 1'(s) ? pending[s] & ~match : pending[s] | (slot_write[s] & result_active);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
       pending <= '0;
+      written <= '0;
       oldest_wave <= '0;
+      release_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (advance && merge_store == 1'(s)) begin
-          filled[s] <= '0;
+        if (release_valid && release_store == 1'(s)) begin
+          filled[s] <= slot_write[s];
         end else begin
           filled[s] <= filled[s] | slot_write[s];
         end
-        if (emit && merge_store == 1'(s)) begin
-          pending[s] <= pending[s] & ~match;
-        end else begin
-          pending[s] <= pending[s] | (slot_write[s] & result_active);
-        end
       end
+      pending <= pending_next;
+      written <= {|slot_write[1], |slot_write[0]};
       if (advance) begin
         oldest_wave <= oldest_wave + 2'd1;
       end
+      release_valid <= advance;
     end
   end
 
-  // RECORD SELECT
-  // This is the loop that sets the top's clock. Leader pick, key select,
-  // compare and consume all happen in one cycle so that a wave of d keys
-  // leaves in d cycles.
+  always_ff @(posedge clk) begin
+    release_store <= merge_store;
+  end
+
+  // RECORD LOOP
+  // This loop sets the top's clock. The leader key register holds the key of
+  // the lowest pending lane of the merge store. Each cycle every lane is
+  // compared with it, the matches are consumed, and a priority tree per
+  // store picks the next leader key from what is left, so a wave of d keys
+  // leaves in d cycles. The trees read the slots as they stand, so a store
+  // that took a result last cycle waits one cycle for its leader key.
   logic [31:0]       lanes;
   logic              complete;
-  logic [5:0][31:0]  lower;
-  logic [31:0]       leader;
   logic [31:0][29:0] key;
+  logic [1:0][29:0]  lowest_key;
   logic [29:0]       leader_key;
-  logic [63:0]       mask;
-  logic              clipped;
   logic              last;
 
   assign lanes = pending[merge_store];
   assign complete = &filled[merge_store];
-  assign emit = complete && record_ready;
+  assign emit = complete && !written[merge_store] && record_ready;
 
-  // lowest pending lane
-  assign lower[0] = {lanes[30:0], 1'b0};
-  for (genvar k = 0; k < 5; k++) begin : g_lower
-    assign lower[k + 1] = lower[k] | (lower[k] << (1 << k));
-  end
-  assign leader = lanes & ~lower[5];
-
-  for (genvar i = 0; i < 32; i++) begin : g_key
+  for (genvar i = 0; i < 32; i++) begin : g_match
     assign key[i] = merge_store ? slot[1][i][93:64] : slot[0][i][93:64];
     assign match[i] = lanes[i] && key[i] == leader_key;
   end
 
-  always_comb begin
-    leader_key = '0;
-    for (int i = 0; i < 32; i++) begin
-      leader_key = leader_key | (key[i] & {30{leader[i]}});
+  // A wave without active lanes matches nothing, so the same path produces
+  // its single empty record with the last bit set.
+  assign last = (lanes & ~match) == '0;
+  assign advance = emit && last;
+
+  // lowest pending key of each store
+  for (genvar s = 0; s < 2; s++) begin : g_tree
+    logic [31:0]       tree_valid;
+    logic [31:0][29:0] tree_key;
+
+    always_comb begin
+      tree_valid = pending_next[s];
+      for (int i = 0; i < 32; i++) begin
+        tree_key[i] = slot[s][i][93:64];
+      end
+      for (int k = 0; k < 5; k++) begin
+        for (int n = 0; n < 32 >> (k + 1); n++) begin
+          tree_key[n] = tree_valid[2 * n] ? tree_key[2 * n] : tree_key[2 * n + 1];
+          tree_valid[n] = tree_valid[2 * n] || tree_valid[2 * n + 1];
+        end
+      end
+      lowest_key[s] = tree_key[0];
     end
   end
 
+  always_ff @(posedge clk) begin
+    leader_key <= lowest_key[merge_store ^ advance];
+  end
+
+  // SELECTION REGISTER
+  // The masks are ORed one cycle later, out of the loop. The store stays
+  // intact for that cycle.
+  logic        chosen_valid;
+  logic [31:0] chosen_lanes;
+  logic [29:0] chosen_key;
+  logic        chosen_last;
+  logic        chosen_store;
+  logic        chosen_clock;
+
+  fqu_clock_gate u_chosen_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clock)
+  );
+
+  always_ff @(posedge chosen_clock) begin
+    chosen_lanes <= match;
+    chosen_key <= leader_key;
+    chosen_last <= last;
+    chosen_store <= merge_store;
+  end
+
+  assign record_chosen = chosen_valid;
+
   // joined masks
+  logic [63:0] mask;
+  logic        clipped;
+  logic [29:0] record_key;
+
   always_comb begin
     mask = '0;
     clipped = 1'b0;
     for (int i = 0; i < 32; i++) begin
       for (int s = 0; s < 2; s++) begin
-        mask = mask | (slot[s][i][63:0] & {64{match[i] && merge_store == 1'(s)}});
-        clipped = clipped | (slot[s][i][94] && match[i] && merge_store == 1'(s));
+        mask = mask | (slot[s][i][63:0] & {64{chosen_lanes[i] && chosen_store == 1'(s)}});
+        clipped = clipped | (slot[s][i][94] && chosen_lanes[i] && chosen_store == 1'(s));
       end
     end
   end
 
-  // A wave without active lanes gives no leader, so the same path produces
-  // its single empty record with the last bit set.
-  assign last = (lanes & ~match) == '0;
-  assign advance = emit && last;
+  // The tree leaves a stale key when no lane is pending.
+  assign record_key = chosen_lanes == '0 ? '0 : chosen_key;
 
   // RECORD REGISTER
   logic record_clock;
 
   fqu_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (chosen_valid),
     .test_enable (scan_en),
     .gated_clk   (record_clock)
   );
 
   always_ff @(posedge record_clock) begin
-    record_data <= {last, clipped, leader_key, match, mask};
+    record_data <= {chosen_last, clipped, record_key, chosen_lanes, mask};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      chosen_valid <= 1'b0;
       record_valid <= 1'b0;
     end else begin
-      record_valid <= emit;
+      chosen_valid <= emit;
+      record_valid <= chosen_valid;
     end
   end
 

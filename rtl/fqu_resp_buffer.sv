@@ -4,6 +4,7 @@ module fqu_resp_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         record_chosen,     // record one cycle before record_valid
   input  logic         record_valid,
   input  logic [127:0] record_data,
   output logic         record_ready,
@@ -22,9 +23,9 @@ module fqu_resp_buffer (
   logic [127:0] read_data;
   logic [2:0]   egress_count;
 
-  // A record still in the merge's output register is counted, so a record
-  // emitted now always finds a free word.
-  assign record_ready = count + 8'(record_valid) < 8'd128;
+  // The merge holds up to two records between its choice and the write, and
+  // both are counted.
+  assign record_ready = count + 8'(record_chosen) + 8'(record_valid) < 8'd128;
 
   // Read control sees pops only through the egress count, a flop, so
   // resp_ready reaches the macros one cycle late and four records cover it.

@@ -382,33 +382,36 @@ module fqu_top (
   assign scan_out = {4'b0000, tile_scan[8]};
 
   // MERGE AND RESPONSE BUFFER
+  logic         record_chosen;
   logic         record_valid;
   logic [127:0] record_data;
   logic         record_ready;
 
   fqu_merge u_merge (
-    .clk          (clk),
-    .rst_n        (reset_merge_stage2),
-    .scan_en      (scan_en),
-    .ret_valid    (ret_valid),
-    .ret_ready    (ret_ready),
-    .ret_index    (ret_index),
-    .ret_data     (ret_data),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_ready (record_ready)
+    .clk           (clk),
+    .rst_n         (reset_merge_stage2),
+    .scan_en       (scan_en),
+    .ret_valid     (ret_valid),
+    .ret_ready     (ret_ready),
+    .ret_index     (ret_index),
+    .ret_data      (ret_data),
+    .record_chosen (record_chosen),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_ready  (record_ready)
   );
 
   fqu_resp_buffer u_resp_buffer (
-    .clk          (clk),
-    .rst_n        (reset_resp_buffer_stage2),
-    .scan_en      (scan_en),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_ready (record_ready),
-    .resp_valid   (resp_valid),
-    .resp_ready   (resp_ready),
-    .resp_data    (resp_data)
+    .clk           (clk),
+    .rst_n         (reset_resp_buffer_stage2),
+    .scan_en       (scan_en),
+    .record_chosen (record_chosen),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_ready  (record_ready),
+    .resp_valid    (resp_valid),
+    .resp_ready    (resp_ready),
+    .resp_data     (resp_data)
   );
 
 endmodule

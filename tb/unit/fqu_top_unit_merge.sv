@@ -1,7 +1,8 @@
 module fqu_top_unit_merge;
 
   localparam int BURST_WAVES = 40;
-  localparam int WAVES = 400;
+  localparam int RANDOM_WAVES = 400;
+  localparam int WAVES = 480;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
@@ -14,16 +15,17 @@ module fqu_top_unit_merge;
   logic             record_ready;
 
   fqu_merge u_merge (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .ret_valid    (ret_valid),
-    .ret_ready    (ret_ready),
-    .ret_index    (ret_index),
-    .ret_data     (ret_data),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_ready (record_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .ret_valid     (ret_valid),
+    .ret_ready     (ret_ready),
+    .ret_index     (ret_index),
+    .ret_data      (ret_data),
+    .record_chosen (),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_ready  (record_ready)
   );
 
   always #5 clk = !clk;
@@ -50,6 +52,16 @@ module fqu_top_unit_merge;
         active[w] = '1;
         for (int l = 0; l < 32; l++) begin
           key[w][l] = pool[(l * 5 + w) % 8];
+        end
+      end else if (w >= RANDOM_WAVES) begin
+        // lane 24 leads and is the last result to arrive
+        distinct = $urandom_range(1, 4);
+        for (int k = 0; k < distinct; k++) begin
+          pool[k] = random_key();
+        end
+        active[w] = $urandom & 32'hfe000000 | 32'h01000000;
+        for (int l = 0; l < 32; l++) begin
+          key[w][l] = pool[$urandom_range(0, distinct - 1)];
         end
       end else begin
         distinct = $urandom_range(1, 32);
@@ -117,15 +129,32 @@ module fqu_top_unit_merge;
   // TILE MODELS
   // Each tile returns lanes t, t + 8, t + 16, t + 24 of every wave in order.
   logic      random_stalls = 1'b0;
+  logic      tile_0_late = 1'b0;       // tile 0 waits until the others have sent the wave
   int        tile_wave [8];
   int        tile_slot [8];
   int        waves_done = 0;
   int        errors = 0;
 
+  task automatic error(string text);
+    if (errors < 20) begin
+      $display("ERROR %s", text);
+    end
+    errors++;
+  endtask
+
   function automatic logic [95:0] result(int w, int l);
     logic [95:0] data;
     data = {active[w][l], clipped[w][l], key[w][l], mask[w][l]};
     return data;
+  endfunction
+
+  function automatic logic others_past(int w);
+    for (int t = 1; t < 8; t++) begin
+      if (tile_wave[t] <= w) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   always @(posedge clk) begin
@@ -139,8 +168,7 @@ module fqu_top_unit_merge;
       end else begin
         if (ret_valid[t] && ret_ready[t]) begin
           if (w - waves_done - int'(record_valid && record_data[127]) > 1) begin
-            $display("ERROR tile %0d result of wave %0d taken with %0d waves merged", t, w, waves_done);
-            errors++;
+            error($sformatf("tile %0d result of wave %0d taken with %0d waves merged", t, w, waves_done));
           end
           q++;
           if (q == 4) begin
@@ -150,7 +178,8 @@ module fqu_top_unit_merge;
         end
         tile_wave[t] = w;
         tile_slot[t] = q;
-        if (w < WAVES && (ret_valid[t] && !ret_ready[t] || !random_stalls || $urandom_range(0, 3) != 0)) begin
+        if (w < WAVES && (ret_valid[t] && !ret_ready[t] || !random_stalls || $urandom_range(0, 3) != 0)
+            && (t != 0 || !tile_0_late || others_past(w))) begin
           ret_valid[t] <= 1'b1;
           ret_index[t] <= 5'(t + 8 * q);
           ret_data[t] <= result(w, t + 8 * q);
@@ -169,18 +198,21 @@ module fqu_top_unit_merge;
   int           burst_first = -1;
   int           burst_last = -1;
   int           cycle = 0;
+  logic [1:0]   ready_history = '0;
 
   always @(posedge clk) begin
     cycle++;
+    if (rst_n && record_valid && !ready_history[1]) begin
+      error("record emitted while record_ready was low");
+    end
+    ready_history <= {ready_history[0], record_ready};
     record_ready <= !random_ready || $urandom_range(0, 2) != 0;
     if (rst_n && record_valid) begin
       if (expected.size() == 0) begin
-        $display("ERROR unexpected record %h", record_data);
-        errors++;
+        error($sformatf("unexpected record %h", record_data));
       end else begin
         if (record_data !== expected[0]) begin
-          $display("ERROR record %0d is %h, expected %h", records, record_data, expected[0]);
-          errors++;
+          error($sformatf("record %0d is %h, expected %h", records, record_data, expected[0]));
         end
         void'(expected.pop_front());
       end
@@ -215,21 +247,28 @@ module fqu_top_unit_merge;
     wait (waves_done == BURST_WAVES);
     $display("FIGURE merge_burst_cycles %0d for %0d records", burst_last - burst_first + 1, BURST_WAVES * 8);
     if (burst_last - burst_first + 1 != BURST_WAVES * 8) begin
-      $display("ERROR eight-key waves took %0d cycles for %0d records", burst_last - burst_first + 1, BURST_WAVES * 8);
-      errors++;
+      error($sformatf("eight-key waves took %0d cycles for %0d records", burst_last - burst_first + 1, BURST_WAVES * 8));
     end
 
     // random keys, stalls and record backpressure
     random_stalls = 1'b1;
     random_ready = 1'b1;
     fork
-      wait (waves_done == WAVES);
+      wait (waves_done == RANDOM_WAVES);
       repeat (200000) @(posedge clk);
+    join_any
+
+    // the lowest active lane completes each wave
+    random_stalls = 1'b0;
+    random_ready = 1'b0;
+    tile_0_late = 1'b1;
+    fork
+      wait (waves_done == WAVES);
+      repeat (100000) @(posedge clk);
     join_any
     repeat (20) @(posedge clk);
     if (waves_done != WAVES || expected.size() != 0) begin
-      $display("ERROR %0d of %0d waves merged, %0d records missing", waves_done, WAVES, expected.size());
-      errors++;
+      error($sformatf("%0d of %0d waves merged, %0d records missing", waves_done, WAVES, expected.size()));
     end
     $display("merge: %0d waves, %0d records, %0d cycles, %0d errors", waves_done, records, cycle, errors);
     if (errors != 0) begin

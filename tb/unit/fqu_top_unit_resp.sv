@@ -4,6 +4,8 @@ module fqu_top_unit_resp;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         chosen_valid;
+  logic [127:0] chosen_data;
   logic         record_valid;
   logic [127:0] record_data;
   logic         record_ready;
@@ -12,22 +14,23 @@ module fqu_top_unit_resp;
   logic [127:0] resp_data;
 
   fqu_resp_buffer u_resp_buffer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_ready (record_ready),
-    .resp_valid   (resp_valid),
-    .resp_ready   (resp_ready),
-    .resp_data    (resp_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .record_chosen (chosen_valid),
+    .record_valid  (record_valid),
+    .record_data   (record_data),
+    .record_ready  (record_ready),
+    .resp_valid    (resp_valid),
+    .resp_ready    (resp_ready),
+    .resp_data     (resp_data)
   );
 
   always #5 clk = !clk;
 
   // RECORD SOURCE
   // Like the merge, the source decides on record_ready and the record
-  // arrives one cycle later.
+  // arrives two cycles later.
   logic         source_on = 1'b0;
   logic         source_random = 1'b0;
   int           sent = 0;
@@ -40,16 +43,21 @@ module fqu_top_unit_resp;
   always @(posedge clk) begin
     logic [127:0] data;
     if (!rst_n) begin
+      chosen_valid <= 1'b0;
       record_valid <= 1'b0;
-    end else if (source_on && record_ready && (!source_random || $urandom_range(0, 3) != 0)) begin
-      data = make_record(sent);
-      sent++;
-      expected.push_back(data);
-      record_valid <= 1'b1;
-      record_data <= data;
     end else begin
-      record_valid <= 1'b0;
-      record_data <= 'x;
+      if (source_on && record_ready && (!source_random || $urandom_range(0, 3) != 0)) begin
+        data = make_record(sent);
+        sent++;
+        expected.push_back(data);
+        chosen_valid <= 1'b1;
+        chosen_data <= data;
+      end else begin
+        chosen_valid <= 1'b0;
+        chosen_data <= 'x;
+      end
+      record_valid <= chosen_valid;
+      record_data <= chosen_data;
     end
   end
 
@@ -136,7 +144,7 @@ module fqu_top_unit_resp;
     if (record_ready) begin
       error("record_ready high with the buffer full");
     end
-    $display("FIGURE resp_capacity %0d records", expected.size());
+    $display("FIGURE resp_capacity %0d records (%0d in the macros, %0d in the egress)", expected.size(), u_resp_buffer.count, u_resp_buffer.egress_count);
     if (expected.size() != 132) begin
       error($sformatf("buffer held %0d records, expected 128 plus the egress", expected.size()));
     end
