@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $::env(FLOW_OUT)

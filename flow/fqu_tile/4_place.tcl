@@ -26,6 +26,9 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 
 write_db $::env(FLOW_OUT)

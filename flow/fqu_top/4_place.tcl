@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_IN)
+read_timing_views ss
+read_sdc $constraints_dir/func.sdc
+source $rc_script
+set_dont_use $dont_use_cells
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+# Tiles and SRAMs stay where the floorplan put them, and so do the pins.
+set density 0.60
+global_placement -timing_driven -routability_driven -density $density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+write_db $::env(FLOW_OUT)
+
+source flow/place_report.tcl
