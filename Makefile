@@ -14,7 +14,7 @@ VIEWS := $(TILE)/views/fqu_tile.lef $(TILE)/views/fqu_tile_ss.lib $(TILE)/views/
 # files in flow/LEVEL/ other than the numbered stage scripts.
 RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
-FLOW_SCRIPTS = flow/common.tcl $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl,$(wildcard flow/*.*))
 helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
@@ -29,7 +29,7 @@ endef
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tile top clean FORCE
+.PHONY: all tile top check-tile check-top clean FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile
 .PHONY: synth-top floorplan-top pdn-top place-top
 
@@ -96,6 +96,19 @@ $(VIEWS) &: $(TILE)/views.hash
 	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(TILE)/views_$$corner.log 2>&1 || { tail -n 30 $(TILE)/views_$$corner.log; exit 1; }; \
 	done
+
+# FLOORPLAN CHECKS
+# Level, placed database.
+define floorplan_check
+	@FLOW_LEVEL=$(1) FLOW_IN=$(2) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl \
+	  > build/$(1)/check_floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" build/$(1)/check_floorplan.log; exit $$status
+endef
+
+check-tile: $(TILE)/4_place.odb
+	$(call floorplan_check,fqu_tile,$<)
+
+check-top: $(TOP)/4_place.odb
+	$(call floorplan_check,fqu_top,$<)
 
 clean:
 	rm -rf $(TILE) $(TOP)

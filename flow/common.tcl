@@ -14,7 +14,6 @@ set level $::env(FLOW_LEVEL)
 set build_dir build/$level
 set constraints_dir constraints/$level
 set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
-set clock_period 943
 
 # PHYSICAL VIEWS
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -58,6 +58,10 @@ opt
 setundef -zero
 
 # LOGIC
+# ABC maps for least delay with no target. Given the period, it recovers
+# area against its own delay model, which reads far short of the Liberty
+# timing at SS. The tile then missed the period by 380 ps at synthesis,
+# where this mapping leaves 70 ps for 12 percent more area.
 set constraints_file $build_dir/1_synth.abc.constr
 set channel [open $constraints_file w]
 puts $channel "set_driving_cell $buffer_cell"
@@ -67,7 +71,8 @@ set liberty_args {}
 foreach lib $libs(ss,LVT) {
     lappend liberty_args -liberty $lib
 }
-abc -D $clock_period -constr $constraints_file {*}$liberty_args {*}$dont_use_args
+abc -script "+strash;dch;map;topo;stime,-c;buffer,-c;upsize;dnsize" \
+    -constr $constraints_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # TIES AND BUFFERS
