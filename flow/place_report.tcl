@@ -47,7 +47,8 @@ foreach line [split $route_log "\n"] {
 puts $report "routing overflow   $overflow"
 
 # PICTURE
-# Cells are coloured by the unit whose name they carry.
+# Cells are coloured by the unit whose name they carry. Only registers keep
+# their unit's name through synthesis, so logic stays grey.
 set boxes_name [file rootname $::env(FLOW_OUT)].boxes
 set boxes [open $boxes_name w]
 set die [$block getDieArea]
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
   set group logic
   if {[$master isBlock]} {
     set group macro
-  } elseif {[regexp {^\\?(u_[^./]+)[./]} [$inst getName] -> unit]} {
+  } elseif {[regexp {^\\?((?:g_[^.]+\.)*u_[^./]+)[./]} [$inst getName] -> unit]} {
     set group $unit
   }
   set box [$inst getBBox]

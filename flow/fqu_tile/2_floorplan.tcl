@@ -45,6 +45,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # PINS
 source flow/fqu_tile/pins.tcl
 
+# The floorplan check holds the utilization of this netlist, before repair
+# adds to it, so the database keeps the area it was sized from.
+odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 write_db $::env(FLOW_OUT)
 
 # REPORT

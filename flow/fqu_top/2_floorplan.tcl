@@ -165,11 +165,14 @@ foreach inst [concat [dict values $tiles] [dict values $srams] [dict values $reg
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 
-foreach row_y [list $edge $band_top] {
-  for {set column 0} {$column < 3} {incr column} {
-    set channel_x [expr {$edge + ($column + 1) * $tile_width + $column * $channel}]
-    create_blockage -soft -region [list $channel_x $row_y [expr {$channel_x + $channel}] [expr {$row_y + $tile_height}]]
+for {set index 0} {$index < 8} {incr index} {
+  if {$index % 4 == 3} {
+    continue
   }
+  set west_box [[dict get $tiles $index] getBBox]
+  set east_box [[dict get $tiles [expr {$index + 1}]] getBBox]
+  create_blockage -soft -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+    [microns [$east_box xMin]] [microns [$west_box yMax]]]
 }
 
 # PINS
@@ -215,6 +218,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The floorplan check holds the utilization of this netlist, before repair
+# adds to it, so the database keeps the area it was sized from.
+odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
 write_db $::env(FLOW_OUT)
 
 # REPORT
