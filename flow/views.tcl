@@ -37,6 +37,17 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/$
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
     write_verilog $views_dir/$level.v
+
+    # The block routes signals up to M5 and has only its grid above, which
+    # the supply pins already cover. Blocking those layers whole would keep
+    # the top's wires off the straps' gaps, so their obstructions are dropped.
+    set channel [open $views_dir/$level.lef]
+    set lef [read $channel]
+    close $channel
+    regsub -all {\n    LAYER (M6|M7|M8|M9|Pad) ;\n(     RECT [^\n]*\n)+} $lef "\n" lef
+    set channel [open $views_dir/$level.lef w]
+    puts -nonewline $channel $lef
+    close $channel
 }
 
 # REPORT
