@@ -1,0 +1,29 @@
+include = "signoff/fqu_tile.limits.toml"
+design = "designs/fqu_tile.json"
+
+[files]
+synth = "build/fqu_tile/1_synth.v"
+odb = "build/fqu_tile/6_final.odb"
+gds = "build/fqu_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fqu_tile/func.sdc", "constraints/fqu_tile/scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fqu_tile/shift.sdc", "constraints/fqu_tile/scan.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and their chains are swapped in and stitched after synthesis"
