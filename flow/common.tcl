@@ -6,14 +6,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set site asap7sc7p5t
 set rc_script $platform_dir/setRC.tcl
-set tapcell_script $platform_dir/openRoad/tapcell.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # LEVEL AND PATHS
 set level $::env(FLOW_LEVEL)
 set build_dir build/$level
 set constraints_dir constraints/$level
-set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # PHYSICAL VIEWS
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -35,8 +33,7 @@ if {$level eq "fqu_top"} {
 # libs(CORNER,VT) holds one flavour's cells, libs(CORNER) the LVT base
 # flavour with the macros. The SRAMs have a typical view only, so it
 # stands at every corner, derated in the SDC.
-set corner_names {ss tt ff}
-foreach corner $corner_names {
+foreach corner {ss tt ff} {
     set tag [string toupper $corner]
     foreach vt {LVT RVT SLVT} {
         set libs($corner,$vt) [list \
@@ -63,8 +60,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L
 set buffer_cell BUFx2_ASAP7_75t_L
-set scan_flop_cell SDFHx1_ASAP7_75t_L
-set clock_gate_cell ICGx1_ASAP7_75t_L
 
 # READERS
 # Technology, cells and macros, for a session that starts from a netlist.

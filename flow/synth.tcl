@@ -62,6 +62,7 @@ setundef -zero
 # area against its own delay model, which reads far short of the Liberty
 # timing at SS. The tile then missed the period by 380 ps at synthesis,
 # where this mapping leaves 70 ps for 12 percent more area.
+# Each output is taken as loaded by about four gate inputs.
 set constraints_file $build_dir/1_synth.abc.constr
 set channel [open $constraints_file w]
 puts $channel "set_driving_cell $buffer_cell"
