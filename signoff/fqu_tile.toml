@@ -6,6 +6,30 @@ synth = "build/fqu_tile/1_synth.v"
 odb = "build/fqu_tile/6_final.odb"
 gds = "build/fqu_tile/6_final.gds"
 
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "feed_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fqu_tile/func.sdc", "constraints/fqu_tile/scan.sdc"]
