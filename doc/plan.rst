@@ -48,7 +48,7 @@ Number formats
      - magnitude at most 2^22 - 1 LSB (2^14 texels)
    * - Level value
      - signed, 4 fraction bits
-     - from -128 to 319 before the clamp
+     - from -192 to 319 before the clamp
    * - Group coordinate and anchor
      - signed two's complement, 13 bits in records
      - -4096 to 4095
