@@ -214,6 +214,7 @@ module fqu_tb;
   bit          entry_valid [16];
   logic [31:0] entry_word [16];
   bit          entry_pending [16];
+  bit          entry_blocked [16];
   logic [31:0] entry_pending_word [16];
   int          core_epoch;
 
@@ -254,6 +255,7 @@ module fqu_tb;
       entry_valid[i] = 0;
       entry_word[i] = '0;
       entry_pending[i] = 0;
+      entry_blocked[i] = 0;
     end
     core_epoch++;
   endtask
@@ -327,7 +329,7 @@ module fqu_tb;
       int wave;
       wave = send_next;
       send_next = (send_next + 1) % set_waves;
-      if (wave_kind(wave) != UNKNOWN) begin
+      if (!entry_blocked[wave_tex[wave]] && wave_kind(wave) != UNKNOWN) begin
         wave_open = 1;
         wave_beat = 0;
         wave_file = wave;
@@ -339,8 +341,9 @@ module fqu_tb;
     fail({"bench: no wave of ", set_name, " matches the descriptor table"});
   endtask
 
+  // The sampler shares rst_n, so it stays in reset until the core has entered its own.
   task automatic plan_request();
-    if (!rst_n) begin
+    if (!rst_n || (core_window && cycle < core_fall + 5)) begin
       wave_open = 0;
       next_req_valid = 0;
       next_req_beat = idle_beat();
@@ -409,10 +412,14 @@ module fqu_tb;
       expected = EMPTY_RECORD;
     else
       expected = record_mem[wave_first[wave] + record_index];
-    if (resp_data != expected)
-      fail($sformatf("record %0d of wave %0d (%s wave %0d%s) at cycle %0d: got %032x, expected %032x",
-                     record_index, n, set_name, wave, expect_kind[n] == EMPTY ? ", invalid descriptor" : "",
-                     cycle, resp_data, expected));
+    if (resp_data != expected) begin
+      string source;
+      source = $sformatf("%s wave %0d", set_name, wave);
+      if (expect_kind[n] == EMPTY)
+        source = {source, ", invalid descriptor"};
+      fail($sformatf("record %0d of wave %0d (%s) at cycle %0d: got %032x, expected %032x",
+                     record_index, n, source, cycle, resp_data, expected));
+    end
 
     // lane maps
     if ((resp_data[95:64] & lanes_seen) != '0)
@@ -822,7 +829,7 @@ module fqu_tb;
                 real'(set_waves - 1 - first_measured);
       $display("FIGURE %s %0.1f", figure, average);
       if (average > limit)
-        fail($sformatf("%s is %0.1f cycles per wave, above %0.1f", figure, average, limit));
+        fail($sformatf("%s is %0.3f cycles per wave, above %0.1f", figure, average, limit));
     end
     report(first_sent);
   endtask
@@ -1040,24 +1047,24 @@ module fqu_tb;
   task automatic run_apb_reset();
     logic [31:0] words [3];
     int delays [3];
-    logic [15:0] used;
+    int uses [16];
     int spare;
     int other;
     bit old_valid;
     logic [31:0] old_word;
+    bit cut;
     load_set("reset");
     program_descriptors();
 
-    // an entry that no wave uses
-    used = '0;
-    for (int w = 0; w < set_waves; w++)
-      used[wave_tex[w]] = 1'b1;
-    spare = -1;
+    // the entry that the fewest waves use
     for (int i = 0; i < 16; i++)
-      if (!used[i])
+      uses[i] = 0;
+    for (int w = 0; w < set_waves; w++)
+      uses[wave_tex[w]]++;
+    spare = 0;
+    for (int i = 1; i < 16; i++)
+      if (uses[i] <= uses[spare])
         spare = i;
-    if (spare < 0)
-      fail("bench: the reset set uses all 16 descriptor entries");
     other = 0;
     while (!desc_mem[other][32] || other == spare)
       other++;
@@ -1075,6 +1082,11 @@ module fqu_tb;
     start_traffic(0, NEVER);
     for (int p = 0; p < 3; p++) begin
       wait_waves(4);
+
+      // no wave may take the spare entry while its word is unknown
+      entry_blocked[spare] = 1;
+      @(posedge clk);
+      wait (!(wave_open && wave_beat == 0 && wave_tex[wave_file] == 4'(spare)));
       old_valid = entry_valid[spare];
       old_word = entry_word[spare];
       fork
@@ -1085,16 +1097,20 @@ module fqu_tb;
           pulse_apb_reset(2);
         end
       join
-      if (!apb_cut && apb_error)
+      cut = apb_cut;
+      if (!cut && apb_error)
         fail("a legal descriptor write completed with pslverr before the APB reset");
-      $display("apb_reset: write %0d %s", p, apb_cut ? "cut by the reset" : "completed before the reset");
+      if (cut)
+        $display("apb_reset: write %0d was cut by the APB reset", p);
+      else
+        $display("apb_reset: write %0d completed before the APB reset", p);
 
       // first access after the APB reset
       wait_apb_out_of_reset();
       apb_access(1, 0, 8'(4 * spare), '0);
       if (apb_cut || apb_error)
         fail("the first descriptor read after the APB reset failed");
-      if (apb_read_data != words[p] && (!apb_cut || apb_read_data != (old_valid ? old_word : '0)))
+      if (apb_read_data != words[p] && (!cut || apb_read_data != (old_valid ? old_word : '0)))
         fail($sformatf("entry %0d reads %08x after the cut write of %08x", spare, apb_read_data, words[p]));
       entry_pending[spare] = 0;
       entry_valid[spare] = apb_read_data != '0;
@@ -1102,6 +1118,12 @@ module fqu_tb;
       apb_read_expect(8'(4 * other), desc_mem[other][31:0], 0);
       apb_read_expect(STATUS_ADDRESS, '0, 0);
       apb_read_expect(VALID_ADDRESS, {16'd0, valid_mask()}, 0);
+
+      // restore the spare entry
+      if (desc_mem[spare][32]) begin
+        apb_write_expect(8'(4 * spare), desc_mem[spare][31:0], 0);
+        entry_blocked[spare] = 0;
+      end
     end
     check_table();
     stop_traffic();
