@@ -158,23 +158,30 @@ module fqu_merge (
   assign advance = emit && last;
 
   // lowest pending key of each store
-  for (genvar s = 0; s < 2; s++) begin : g_tree
-    logic [31:0]       tree_valid;
-    logic [31:0][29:0] tree_key;
-
-    always_comb begin
-      tree_valid = pending_next[s];
-      for (int i = 0; i < 32; i++) begin
-        tree_key[i] = slot[s][i][93:64];
-      end
-      for (int k = 0; k < 5; k++) begin
-        for (int n = 0; n < 32 >> (k + 1); n++) begin
-          tree_key[n] = tree_valid[2 * n] ? tree_key[2 * n] : tree_key[2 * n + 1];
-          tree_valid[n] = tree_valid[2 * n] || tree_valid[2 * n + 1];
+  function automatic logic [29:0] lowest_pending_key(logic [31:0] candidates, logic [31:0][29:0] keys);
+    logic [31:0]       valid;
+    logic [31:0][29:0] node;
+    valid = candidates;
+    node = keys;
+    for (int k = 0; k < 5; k++) begin
+      for (int n = 0; n < 16; n++) begin
+        if (n < 16 >> k) begin
+          node[n] = valid[2 * n] ? node[2 * n] : node[2 * n + 1];
+          valid[n] = valid[2 * n] || valid[2 * n + 1];
         end
       end
-      lowest_key[s] = tree_key[0];
     end
+    return node[0];
+  endfunction
+
+  for (genvar s = 0; s < 2; s++) begin : g_tree
+    logic [31:0][29:0] store_key;
+
+    for (genvar i = 0; i < 32; i++) begin : g_slot
+      assign store_key[i] = slot[s][i][93:64];
+    end
+
+    assign lowest_key[s] = lowest_pending_key(pending_next[s], store_key);
   end
 
   always_ff @(posedge clk) begin
@@ -208,20 +215,31 @@ module fqu_merge (
   assign record_chosen = chosen_valid;
 
   // joined masks
-  logic [63:0] mask;
-  logic        clipped;
-  logic [29:0] record_key;
+  logic [31:0][63:0] lane_mask;
+  logic [31:0]       lane_clipped;
+  logic [63:0]       mask;
+  logic              clipped;
+  logic [29:0]       record_key;
 
-  always_comb begin
-    mask = '0;
-    clipped = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      for (int s = 0; s < 2; s++) begin
-        mask = mask | (slot[s][i][63:0] & {64{chosen_lanes[i] && chosen_store == 1'(s)}});
-        clipped = clipped | (slot[s][i][94] && chosen_lanes[i] && chosen_store == 1'(s));
-      end
-    end
+  for (genvar i = 0; i < 32; i++) begin : g_join
+    logic [1:0] take_store;
+
+    assign take_store = {chosen_lanes[i] && chosen_store, chosen_lanes[i] && !chosen_store};
+    assign lane_mask[i] = slot[0][i][63:0] & {64{take_store[0]}} | slot[1][i][63:0] & {64{take_store[1]}};
+    assign lane_clipped[i] = slot[0][i][94] && take_store[0] || slot[1][i][94] && take_store[1];
   end
+
+  function automatic logic [63:0] joined_mask(logic [31:0][63:0] masks);
+    logic [63:0] joined;
+    joined = '0;
+    for (int i = 0; i < 32; i++) begin
+      joined = joined | masks[i];
+    end
+    return joined;
+  endfunction
+
+  assign mask = joined_mask(lane_mask);
+  assign clipped = |lane_clipped;
 
   // The tree leaves a stale key when no lane is pending.
   assign record_key = chosen_lanes == '0 ? '0 : chosen_key;
