@@ -26,32 +26,14 @@ module fqu_feeder (
   input  logic [7:0]           feed_credit
 );
 
-  logic [4:0] waves_ready;
-  logic [2:0] read_beat;
-  logic [3:0] read_wave;
-  logic       targets_available;
-
-  // CREDITS
-  logic [7:0][2:0] credits;
-  logic [7:0]      credit_taken;
-  logic [7:0]      credit_available;
-
-  for (genvar t = 0; t < 8; t++) begin : g_credit
-    assign credit_available[t] = credits[t] != 3'd0;
-    assign credit_taken[t] = read_request && read_beat[0] == 1'(t / 4);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credits[t] <= '0;
-      end else begin
-        credits[t] <= credits[t] + 3'(feed_credit[t]) - 3'(credit_taken[t]);
-      end
-    end
-  end
-
   // BEAT READ
   // A wave counts as ready from the cycle after its beat 7 is written, so the
   // feeder reads one bank while ingest writes the other.
+  logic [4:0] waves_ready;
+  logic [2:0] read_beat;
+  logic [3:0] read_wave;
+  logic [7:0] credit_available;
+  logic       targets_available;
 
   assign targets_available = read_beat[0] ? &credit_available[7:4] : &credit_available[3:0];
   assign read_request = waves_ready != 5'd0 && targets_available;
@@ -71,6 +53,23 @@ module fqu_feeder (
       end
       if (wave_read) begin
         read_wave <= read_wave + 4'd1;
+      end
+    end
+  end
+
+  // CREDITS
+  logic [7:0][2:0] credits;
+  logic [7:0]      credit_taken;
+
+  for (genvar t = 0; t < 8; t++) begin : g_credit
+    assign credit_available[t] = credits[t] != 3'd0;
+    assign credit_taken[t] = read_request && read_beat[0] == 1'(t / 4);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[t] <= '0;
+      end else begin
+        credits[t] <= credits[t] + 3'(feed_credit[t]) - 3'(credit_taken[t]);
       end
     end
   end
@@ -97,18 +96,18 @@ module fqu_feeder (
   assign wave_pop = launch && launch_beat == 3'd7;
 
   for (genvar j = 0; j < 4; j++) begin : g_column
+    logic [127:0] lane;
+    logic [4:0]   index;
+    logic         active;
+    logic [29:0]  desc;
+    logic [1:0]   gran;
+
     fqu_clock_gate u_gate (
       .clk         (clk),
       .enable      (launch),
       .test_enable (scan_en),
       .gated_clk   (column_clock[j])
     );
-
-    logic [127:0] lane;
-    logic [4:0]   index;
-    logic         active;
-    logic [29:0]  desc;
-    logic [1:0]   gran;
 
     always_ff @(posedge column_clock[j]) begin
       lane <= read_data[128 * j +: 128];

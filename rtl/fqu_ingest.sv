@@ -47,15 +47,15 @@ module fqu_ingest (
   assign req_ready = ready && rst_n;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [511:0] data;
+    logic [3:0]   mask;
+
     fqu_clock_gate u_gate (
       .clk         (clk),
       .enable      (accept && entry_write_pointer == 1'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );
-
-    logic [511:0] data;
-    logic [3:0]   mask;
 
     always_ff @(posedge entry_clock[e]) begin
       data <= req_data;
@@ -219,17 +219,17 @@ module fqu_ingest (
   logic [15:0] info_clock;
 
   for (genvar i = 0; i < 16; i++) begin : g_info
+    logic [29:0] desc;
+    logic        valid;
+    logic [1:0]  gran;
+    logic [31:0] mask;
+
     fqu_clock_gate u_gate (
       .clk         (clk),
       .enable      (wave_written && info_write_pointer == 4'(i)),
       .test_enable (scan_en),
       .gated_clk   (info_clock[i])
     );
-
-    logic [29:0] desc;
-    logic        valid;
-    logic [1:0]  gran;
-    logic [31:0] mask;
 
     always_ff @(posedge info_clock[i]) begin
       desc <= current_desc;

@@ -79,14 +79,14 @@ module fqu_resp_buffer (
   logic [3:0]   egress_clock;
 
   for (genvar e = 0; e < 4; e++) begin : g_egress
+    logic [127:0] data;
+
     fqu_clock_gate u_gate (
       .clk         (clk),
       .enable      (read_returning && egress_write_pointer == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (egress_clock[e])
     );
-
-    logic [127:0] data;
 
     always_ff @(posedge egress_clock[e]) begin
       data <= read_data;
