@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # CONGESTION
 # Global routing runs after the database is written, so that its guides
 # stay out of the checkpoint and only its overflow is kept.
-tee -variable route_log {global_route -allow_congestion -congestion_iterations 30 -verbose}
+tee -variable route_log {global_route -allow_congestion -congestion_iterations 10 -verbose}
 set overflow unknown
 foreach line [split $route_log "\n"] {
   if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set group macro
   } elseif {[regexp {^\\?((?:g_[^.]+\.)*u_[^./]+)[./]} [$inst getName] -> unit]} {
-    set group $unit
+    set group [string map {\\ {}} $unit]
   }
   set box [$inst getBBox]
   puts $boxes "$group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

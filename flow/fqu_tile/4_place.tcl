@@ -3,7 +3,13 @@ source flow/common.tcl
 read_db $::env(FLOW_IN)
 read_timing_views ss
 read_sdc $constraints_dir/func.sdc
+read_sdc $constraints_dir/scan.sdc
 source $rc_script
+
+# The scan enable is left free, so that repair buffers its tree like any
+# other high-fanout net rather than taking it as a constant.
+unset_case_analysis [get_ports scan_en]
+
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M5 0.25
 set_routing_layers -signal M2-M5 -clock M4-M5
