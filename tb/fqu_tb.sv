@@ -84,12 +84,14 @@ module fqu_tb;
   real period_ns;
   real drive_delay_ns;
 
+  // The caller stops here, because $finish lets the rest of the time step run and BENCH FAIL must stay last.
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1;
       $display("BENCH FAIL %s", reason);
       $finish;
     end
+    wait (0);
   endtask
 
   // RANDOM NUMBERS
@@ -291,7 +293,13 @@ module fqu_tb;
   int record_index;
   logic [31:0] lanes_seen;
   int records_checked;
+  int races_old;
+  int races_new;
 
+  bit last_req_valid;
+  bit last_req_ready;
+  bit last_sampler_reset;
+  logic [521:0] last_req_beat;
   bit last_resp_valid;
   bit last_resp_ready;
   logic [127:0] last_resp_data;
@@ -342,8 +350,12 @@ module fqu_tb;
   endtask
 
   // The sampler shares rst_n, so it stays in reset until the core has entered its own.
+  function automatic bit sampler_reset();
+    return !rst_n || (core_window && cycle < core_fall + 5);
+  endfunction
+
   task automatic plan_request();
-    if (!rst_n || (core_window && cycle < core_fall + 5)) begin
+    if (sampler_reset()) begin
       wave_open = 0;
       next_req_valid = 0;
       next_req_beat = idle_beat();
@@ -403,10 +415,13 @@ module fqu_tb;
 
     // expected record
     if (record_index == 0 && expect_kind[n] == EITHER) begin
-      if (resp_data == EMPTY_RECORD && record_mem[wave_first[wave]] != EMPTY_RECORD)
+      if (resp_data == EMPTY_RECORD && record_mem[wave_first[wave]] != EMPTY_RECORD) begin
         expect_kind[n] = EMPTY;
-      else
+        races_old++;
+      end else begin
         expect_kind[n] = FILE;
+        races_new++;
+      end
     end
     if (expect_kind[n] == EMPTY)
       expected = EMPTY_RECORD;
@@ -486,6 +501,13 @@ module fqu_tb;
     end
   endtask
 
+  task automatic check_request_hold();
+    if (!last_req_valid || last_req_ready || last_sampler_reset)
+      return;
+    if (!req_valid || {req_gran, req_tex, req_lane_mask, req_data} != last_req_beat)
+      fail($sformatf("bench: a beat changed at cycle %0d before it was taken", cycle));
+  endtask
+
   task automatic check_response_hold();
     if (core_window || !last_resp_valid || last_resp_ready)
       return;
@@ -504,6 +526,7 @@ module fqu_tb;
     if (cycle > MAX_CYCLES)
       fail($sformatf("run still going after %0d cycles", MAX_CYCLES));
     check_core_reset();
+    check_request_hold();
     check_response_hold();
     if (req_valid && req_ready)
       take_beat();
@@ -513,6 +536,10 @@ module fqu_tb;
       blocked_run++;
     else
       blocked_run = 0;
+    last_req_valid = req_valid;
+    last_req_ready = req_ready;
+    last_req_beat = {req_gran, req_tex, req_lane_mask, req_data};
+    last_sampler_reset = sampler_reset();
     last_resp_valid = resp_valid;
     last_resp_ready = resp_ready;
     last_resp_data = resp_data;
@@ -802,6 +829,9 @@ module fqu_tb;
   task automatic report(input int first_sent);
     $display("%s: %0d waves, %0d records checked, %0d cycles", test_name, expect_tail - first_sent,
              records_checked, cycle);
+    if (races_old + races_new > 0)
+      $display("%s: %0d waves met a descriptor write, %0d took the old entry and %0d the new",
+               test_name, races_old + races_new, races_old, races_new);
   endtask
 
   // STREAMING RUNS
@@ -893,22 +923,43 @@ module fqu_tb;
     $display("apb: %0d operations from apb.ops.hex", count);
   endtask
 
+  // Returns the entries whose word changed, so the run can show that traffic used one.
+  task automatic rewrite_table(input string name, output logic [15:0] changed);
+    load_set(name);
+    for (int i = 0; i < 16; i++)
+      changed[i] = desc_mem[i][32] && entry_valid[i] && entry_word[i] != desc_mem[i][31:0];
+    program_descriptors();
+    check_table();
+    $display("apb: %0d entries rewritten by the %s table", $countones(changed), name);
+  endtask
+
+  task automatic check_rewrite_used(input logic [15:0] changed, input int first_sent);
+    for (int n = first_sent; n < expect_tail; n++)
+      if (expect_kind[n] == FILE && changed[wave_tex[expect_file[n]]])
+        return;
+    fail("bench: no wave used a rewritten descriptor");
+  endtask
+
   task automatic run_apb();
     int entry;
+    int first_sent;
+    logic [15:0] changed;
     run_operations();
     check_table();
 
-    // rewrite with the random set
-    load_set("random");
-    program_descriptors();
-    check_table();
+    // corner table
+    rewrite_table("corners", changed);
     gap_percent = 10;
     ready_percent = 90;
+    first_sent = expect_tail;
     start_traffic(0, 16);
     drain();
+    check_rewrite_used(changed, first_sent);
 
     // illegal writes leave the entry unchanged
-    entry = int'(wave_tex[16 % set_waves]);
+    entry = 0;
+    while (!desc_mem[entry][32])
+      entry++;
     apb_write_expect(8'(4 * entry), 32'h0000_0000, 1);
     apb_write_expect(8'(4 * entry), 32'h2000_4001, 1);
     apb_write_expect(8'(4 * entry), {4'hF, desc_mem[entry][27:0]}, 1);
@@ -917,20 +968,22 @@ module fqu_tb;
     apb_write_expect(8'hFC, desc_mem[entry][31:0], 1);
     apb_read_expect(8'h48, '0, 1);
     check_table();
-    start_traffic(16, 8);
+    first_sent = expect_tail;
+    start_traffic(16, set_waves - 16);
     drain();
+    check_rewrite_used(16'(1) << entry, first_sent);
 
-    // rewrite with the workload set and back
-    load_set("workload");
-    program_descriptors();
-    check_table();
-    start_traffic(0, 8);
+    // common table and back
+    rewrite_table("workload", changed);
+    first_sent = expect_tail;
+    start_traffic(0, 16);
     drain();
-    load_set("random");
-    program_descriptors();
-    check_table();
-    start_traffic(24, 16);
+    check_rewrite_used(changed, first_sent);
+    rewrite_table("corners", changed);
+    first_sent = expect_tail;
+    start_traffic(0, set_waves);
     drain();
+    check_rewrite_used(changed, first_sent);
     report(0);
   endtask
 
@@ -1045,8 +1098,9 @@ module fqu_tb;
 
   // APB RESET RUN
   task automatic run_apb_reset();
-    logic [31:0] words [3];
-    int delays [3];
+    logic [31:0] words [4];
+    int delays [4];
+    int access_waits;
     int uses [16];
     int spare;
     int other;
@@ -1073,14 +1127,21 @@ module fqu_tb;
     words[0] = 32'h9020_0100;
     words[1] = 32'hA096_03E8;
     words[2] = 32'h7010_0040;
+    words[3] = 32'h9020_0100;
+
+    // cut points from the first access cycle to the completing one
+    apb_read_expect(8'(4 * other), desc_mem[other][31:0], 0);
+    access_waits = apb_waits;
     delays[0] = 0;
-    delays[1] = 1;
-    delays[2] = 3;
+    delays[1] = access_waits / 2;
+    delays[2] = access_waits - 1;
+    delays[3] = access_waits;
+    $display("apb_reset: a descriptor access takes %0d wait states", access_waits);
 
     gap_percent = 20;
     ready_percent = 85;
     start_traffic(0, NEVER);
-    for (int p = 0; p < 3; p++) begin
+    for (int p = 0; p < 4; p++) begin
       wait_waves(4);
 
       // no wave may take the spare entry while its word is unknown
@@ -1112,6 +1173,9 @@ module fqu_tb;
         fail("the first descriptor read after the APB reset failed");
       if (apb_read_data != words[p] && (!cut || apb_read_data != (old_valid ? old_word : '0)))
         fail($sformatf("entry %0d reads %08x after the cut write of %08x", spare, apb_read_data, words[p]));
+      if (cut)
+        $display("apb_reset: entry %0d holds the %s word after the cut write", spare,
+                 apb_read_data == words[p] ? "new" : "old");
       entry_pending[spare] = 0;
       entry_valid[spare] = apb_read_data != '0;
       entry_word[spare] = apb_read_data;
@@ -1183,6 +1247,12 @@ module fqu_tb;
     record_index = 0;
     lanes_seen = '0;
     records_checked = 0;
+    races_old = 0;
+    races_new = 0;
+    last_req_valid = 0;
+    last_req_ready = 0;
+    last_req_beat = '0;
+    last_sampler_reset = 1;
     last_resp_valid = 0;
     last_resp_ready = 0;
     last_resp_data = '0;
