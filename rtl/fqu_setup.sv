@@ -1,4 +1,4 @@
-// Lane setup: probe count, level, centre, half step, anchors and the two half contexts.
+// Turns one lane a cycle into its level, anchors and two half contexts.
 module fqu_setup (
   input  logic               clk,
   input  logic               rst_n,
@@ -182,7 +182,7 @@ module fqu_setup (
   logic        s1_infinite [4];
   logic [15:0] s1_derivative [4];
   logic [31:0] s1_coordinate [2];
-  logic [12:0] s1_size_m1 [2];
+  logic [12:0] s1_size_minus_one [2];
   logic [3:0]  s1_mips;
   logic [1:0]  s1_gran;
   logic [4:0]  s1_index;
@@ -198,8 +198,8 @@ module fqu_setup (
     s1_carry <= in_carry;
     s1_coordinate[0] <= in_lane[31:0];
     s1_coordinate[1] <= in_lane[63:32];
-    s1_size_m1[0] <= in_desc[12:0];
-    s1_size_m1[1] <= in_desc[25:13];
+    s1_size_minus_one[0] <= in_desc[12:0];
+    s1_size_minus_one[1] <= in_desc[25:13];
     s1_mips <= in_desc[29:26];
     s1_gran <= in_gran;
     s1_index <= in_index;
@@ -212,7 +212,7 @@ module fqu_setup (
   logic        s2_infinite [4];
   logic [15:0] s2_derivative [4];
   logic [31:0] s2_coordinate [2];
-  logic [12:0] s2_size_m1 [2];
+  logic [12:0] s2_size_minus_one [2];
   logic [3:0]  s2_mips;
   logic [1:0]  s2_gran;
   logic [4:0]  s2_index;
@@ -226,7 +226,7 @@ module fqu_setup (
     s2_infinite <= s1_infinite;
     s2_derivative <= s1_derivative;
     s2_coordinate <= s1_coordinate;
-    s2_size_m1 <= s1_size_m1;
+    s2_size_minus_one <= s1_size_minus_one;
     s2_mips <= s1_mips;
     s2_gran <= s1_gran;
     s2_index <= s1_index;
@@ -255,7 +255,7 @@ module fqu_setup (
   logic [26:0] s3_smaller [2];
   logic [15:0] s3_derivative [4];
   logic [31:0] s3_coordinate [2];
-  logic [12:0] s3_size_m1 [2];
+  logic [12:0] s3_size_minus_one [2];
   logic [3:0]  s3_mips;
   logic [1:0]  s3_gran;
   logic [4:0]  s3_index;
@@ -273,7 +273,7 @@ module fqu_setup (
     end
     s3_derivative <= s2_derivative;
     s3_coordinate <= s2_coordinate;
-    s3_size_m1 <= s2_size_m1;
+    s3_size_minus_one <= s2_size_minus_one;
     s3_mips <= s2_mips;
     s3_gran <= s2_gran;
     s3_index <= s2_index;
@@ -294,7 +294,7 @@ module fqu_setup (
   logic [27:0] s4_minor;
   logic [15:0] s4_major_derivative [2];
   logic [31:0] s4_coordinate [2];
-  logic [12:0] s4_size_m1 [2];
+  logic [12:0] s4_size_minus_one [2];
   logic [3:0]  s4_mips;
   logic [1:0]  s4_gran;
   logic [4:0]  s4_index;
@@ -306,7 +306,7 @@ module fqu_setup (
     s4_major_derivative[0] <= major_y ? s3_derivative[2] : s3_derivative[0];
     s4_major_derivative[1] <= major_y ? s3_derivative[3] : s3_derivative[1];
     s4_coordinate <= s3_coordinate;
-    s4_size_m1 <= s3_size_m1;
+    s4_size_minus_one <= s3_size_minus_one;
     s4_mips <= s3_mips;
     s4_gran <= s3_gran;
     s4_index <= s3_index;
@@ -355,14 +355,14 @@ module fqu_setup (
 
   logic [27:0] s5_remainder;
   logic [27:0] s5_minor;
-  logic [29:0] s5_minor3;
+  logic [29:0] s5_triple_minor;
   logic [1:0]  s5_quotient;
   logic        s5_all_probes;
   logic        s5_zero;
   logic [9:0]  s5_log2_length;
   logic [15:0] s5_major_derivative [2];
   logic [31:0] s5_coordinate [2];
-  logic [12:0] s5_size_m1 [2];
+  logic [12:0] s5_size_minus_one [2];
   logic [3:0]  s5_mips;
   logic [1:0]  s5_gran;
   logic [4:0]  s5_index;
@@ -371,14 +371,14 @@ module fqu_setup (
   always_ff @(posedge stage_clk[5]) begin
     s5_remainder <= remainder;
     s5_minor <= s4_minor;
-    s5_minor3 <= 30'(s4_minor) + 30'({s4_minor, 1'b0});
+    s5_triple_minor <= 30'(s4_minor) + 30'({s4_minor, 1'b0});
     s5_quotient <= quotient;
     s5_all_probes <= 32'(s4_major) >= {s4_minor, 4'd0};
     s5_zero <= s4_major == '0;
     s5_log2_length <= {6'd19 - 6'(leading_zeros), normal[5][26:23]};
     s5_major_derivative <= s4_major_derivative;
     s5_coordinate <= s4_coordinate;
-    s5_size_m1 <= s4_size_m1;
+    s5_size_minus_one <= s4_size_minus_one;
     s5_mips <= s4_mips;
     s5_gran <= s4_gran;
     s5_index <= s4_index;
@@ -393,7 +393,7 @@ module fqu_setup (
   logic signed [10:0] level_value;
 
   always_comb begin
-    if (30'(s5_remainder) > s5_minor3) begin
+    if (30'(s5_remainder) > s5_triple_minor) begin
       round_up = 3'd4;
     end else if (29'(s5_remainder) > {s5_minor, 1'b0}) begin
       round_up = 3'd3;
@@ -423,7 +423,7 @@ module fqu_setup (
   logic               s6_zero;
   logic [15:0]        s6_major_derivative [2];
   logic [31:0]        s6_coordinate [2];
-  logic [12:0]        s6_size_m1 [2];
+  logic [12:0]        s6_size_minus_one [2];
   logic [3:0]         s6_mips;
   logic [1:0]         s6_gran;
   logic [4:0]         s6_index;
@@ -437,7 +437,7 @@ module fqu_setup (
     s6_zero <= s5_zero;
     s6_major_derivative <= s5_major_derivative;
     s6_coordinate <= s5_coordinate;
-    s6_size_m1 <= s5_size_m1;
+    s6_size_minus_one <= s5_size_minus_one;
     s6_mips <= s5_mips;
     s6_gran <= s5_gran;
     s6_index <= s5_index;
@@ -470,7 +470,7 @@ module fqu_setup (
     logic [13:0] shifted;
     logic [25:0] no_addend [1];
 
-    assign size = 14'(s6_size_m1[a]) + 14'd1;
+    assign size = 14'(s6_size_minus_one[a]) + 14'd1;
     assign shifted = size >> level;
     assign level_size[a] = (shifted == '0) ? 14'd1 : shifted;
     assign no_addend[0] = '0;
