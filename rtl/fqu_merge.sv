@@ -105,7 +105,6 @@ module fqu_merge (
     if (!rst_n) begin
       filled <= '0;
       pending <= '0;
-      written <= '0;
       oldest_wave <= '0;
       release_valid <= 1'b0;
     end else begin
@@ -117,7 +116,6 @@ module fqu_merge (
         end
       end
       pending <= pending_next;
-      written <= {|slot_write[1], |slot_write[0]};
       if (advance) begin
         oldest_wave <= oldest_wave + 2'd1;
       end
@@ -127,6 +125,7 @@ module fqu_merge (
 
   always_ff @(posedge clk) begin
     release_store <= merge_store;
+    written <= {|slot_write[1], |slot_write[0]};
   end
 
   // RECORD LOOP

@@ -129,7 +129,7 @@ module fqu_top_unit_merge;
   // TILE MODELS
   // Each tile returns lanes t, t + 8, t + 16, t + 24 of every wave in order.
   logic      random_stalls = 1'b0;
-  logic      tile_0_late = 1'b0;       // tile 0 waits until the others have sent the wave
+  logic      tile_0_late = 1'b0;       // tile 0 waits until the others have sent the wave, then sends slowly
   int        tile_wave [8];
   int        tile_slot [8];
   int        waves_done = 0;
@@ -179,7 +179,7 @@ module fqu_top_unit_merge;
         tile_wave[t] = w;
         tile_slot[t] = q;
         if (w < WAVES && (ret_valid[t] && !ret_ready[t] || !random_stalls || $urandom_range(0, 3) != 0)
-            && (t != 0 || !tile_0_late || others_past(w))) begin
+            && (t != 0 || !tile_0_late || others_past(w) && cycle % 3 == 0)) begin
           ret_valid[t] <= 1'b1;
           ret_index[t] <= 5'(t + 8 * q);
           ret_data[t] <= result(w, t + 8 * q);
@@ -230,6 +230,7 @@ module fqu_top_unit_merge;
   end
 
   initial begin
+    int restart;
     make_waves();
     for (int w = 0; w < WAVES; w++) begin
       expect_wave(w);
@@ -253,6 +254,34 @@ module fqu_top_unit_merge;
     // random keys, stalls and record backpressure
     random_stalls = 1'b1;
     random_ready = 1'b1;
+    wait (waves_done == 200);
+
+    // reset while store 0 holds all of tile 0's lanes of an unfinished wave,
+    // then every tile starts on the next wave and tile 0 comes last
+    wait ((u_merge.filled[0] & 32'h01010101) == 32'h01010101 && u_merge.filled[0] != '1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    restart = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (tile_wave[t] + 1 > restart) begin
+        restart = tile_wave[t] + 1;
+      end
+    end
+    for (int t = 0; t < 8; t++) begin
+      tile_wave[t] = restart;
+      tile_slot[t] = 0;
+    end
+    expected.delete();
+    for (int w = restart; w < WAVES; w++) begin
+      expect_wave(w);
+    end
+    waves_done = restart;
+    $display("reset in mid traffic, restart at wave %0d", restart);
+    rst_n = 1'b1;
+    tile_0_late = 1'b1;
+    wait (waves_done == restart + 4);
+    tile_0_late = 1'b0;
     fork
       wait (waves_done == RANDOM_WAVES);
       repeat (200000) @(posedge clk);
