@@ -1,6 +1,7 @@
 // Half-context register file with entry allocation and walker hand-out order.
 module fqu_ctx_rf #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 16,
+  parameter int SLOT_BITS = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -21,12 +22,12 @@ module fqu_ctx_rf #(
   input  logic [3:0]        write_count1,
   input  logic [23:0]       write_step_u,
   input  logic [23:0]       write_step_v,
-  input  logic [12:0]       write_anchor_u,
-  input  logic [12:0]       write_anchor_v,
-  input  logic [13:0]       write_width,
-  input  logic [13:0]       write_height,
+  input  logic [12:0]       write_negated_anchor_u,
+  input  logic [12:0]       write_negated_anchor_v,
+  input  logic [13:0]       write_negated_width,
+  input  logic [13:0]       write_negated_height,
   input  logic [1:0]        write_gran,
-  input  logic [2:0]        write_slot,
+  input  logic [SLOT_BITS-1:0] write_slot,
 
   // walker hand-out
   input  logic [1:0]        walker_free,
@@ -40,17 +41,17 @@ module fqu_ctx_rf #(
   output logic [1:0][23:0]  read_step_v,
 
   // read ports 2 and 3
-  output logic [1:0][12:0]  read_anchor_u,
-  output logic [1:0][12:0]  read_anchor_v,
-  output logic [1:0][13:0]  read_width,
-  output logic [1:0][13:0]  read_height,
+  output logic [1:0][12:0]  read_negated_anchor_u,
+  output logic [1:0][12:0]  read_negated_anchor_v,
+  output logic [1:0][13:0]  read_negated_width,
+  output logic [1:0][13:0]  read_negated_height,
   output logic [1:0][1:0]   read_gran,
-  output logic [1:0][2:0]   read_slot
+  output logic [1:0][SLOT_BITS-1:0] read_slot
 );
 
   localparam int ADDRESS_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
-  localparam int WORD_BITS = 171;
+  localparam int WORD_BITS = 168 + SLOT_BITS;
 
   typedef logic [ADDRESS_BITS-1:0] address_t;
   typedef logic [COUNT_BITS-1:0] count_t;
@@ -95,13 +96,14 @@ module fqu_ctx_rf #(
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] second_free;
   logic [ENTRIES-1:0] released;
+  count_t             budget_refunded;
   count_t             budget_next;
 
   // WORD LAYOUT
   // Bits 63:0 differ between the two halves of a lane, the rest is shared.
-  assign write_word0 = {write_slot, write_gran, write_height, write_width, write_anchor_v, write_anchor_u,
+  assign write_word0 = {write_slot, write_gran, write_negated_height, write_negated_width, write_negated_anchor_v, write_negated_anchor_u,
                         write_step_v, write_step_u, write_count0, write_start_v0, write_start_u0};
-  assign write_word1 = {write_slot, write_gran, write_height, write_width, write_anchor_v, write_anchor_u,
+  assign write_word1 = {write_slot, write_gran, write_negated_height, write_negated_width, write_negated_anchor_v, write_negated_anchor_u,
                         write_step_v, write_step_u, write_count1, write_start_v1, write_start_u1};
 
   assign write_second = write_valid & ~write_single;
@@ -206,8 +208,8 @@ module fqu_ctx_rf #(
   assign {read_count[1], read_start_v[1], read_start_u[1]} = read_word1[63:0];
   assign {read_step_v[0], read_step_u[0]} = read_word0[111:64];
   assign {read_step_v[1], read_step_u[1]} = read_word1[111:64];
-  assign {read_slot[0], read_gran[0], read_height[0], read_width[0], read_anchor_v[0], read_anchor_u[0]} = read_word0[170:112];
-  assign {read_slot[1], read_gran[1], read_height[1], read_width[1], read_anchor_v[1], read_anchor_u[1]} = read_word1[170:112];
+  assign {read_slot[0], read_gran[0], read_negated_height[0], read_negated_width[0], read_negated_anchor_v[0], read_negated_anchor_u[0]} = read_word0[WORD_BITS-1:112];
+  assign {read_slot[1], read_gran[1], read_negated_height[1], read_negated_width[1], read_negated_anchor_v[1], read_negated_anchor_u[1]} = read_word1[WORD_BITS-1:112];
 
   // ENTRIES TAKEN
   always_comb begin
@@ -300,8 +302,17 @@ module fqu_ctx_rf #(
   // SPACE FOR ONE MORE LANE
   // Setup may hold several lanes, so each admitted lane reserves two
   // entries, and a single-half lane gives one back when it is written.
+  // Entries read in this cycle already count, which lets twelve entries
+  // cover a full setup pipeline at one lane in two cycles. The reads enter
+  // the test only at its last gate, because admission clocks setup.
+  assign budget_refunded = budget + count_t'({1'b0, write_valid & write_single});
+
+  assign space = (budget_refunded >= count_t'(2))
+               | ((budget_refunded == count_t'(1)) & (read_load != 2'b00))
+               | ((budget_refunded == count_t'(0)) & (read_load == 2'b11));
+
   always_comb begin
-    budget_next = budget + count_t'(pop_count) + count_t'({1'b0, write_valid & write_single});
+    budget_next = budget_refunded + count_t'(pop_count);
     if (reserve) begin
       budget_next = budget_next - count_t'(2);
     end
@@ -310,10 +321,8 @@ module fqu_ctx_rf #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       budget <= count_t'(ENTRIES);
-      space <= 1'b1;
     end else begin
       budget <= budget_next;
-      space <= budget_next >= count_t'(2);
     end
   end
 

@@ -1,55 +1,65 @@
 // Rasterizer turning probes into window group bits of one half context.
-module fqu_raster (
+module fqu_raster #(
+  parameter int SLOT_BITS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   // context load, in step with the walker
   input  logic        load,
-  input  logic [12:0] load_anchor_u,
-  input  logic [12:0] load_anchor_v,
-  input  logic [13:0] load_width,
-  input  logic [13:0] load_height,
+  input  logic [12:0] load_negated_anchor_u,
+  input  logic [12:0] load_negated_anchor_v,
+  input  logic [13:0] load_negated_width,
+  input  logic [13:0] load_negated_height,
   input  logic [1:0]  load_gran,
-  input  logic [2:0]  load_slot,
+  input  logic [SLOT_BITS-1:0] load_slot,
 
   // probe from the walker
   input  logic        probe_valid,
   input  logic        probe_first,
   input  logic        probe_last,
   input  logic        probe_empty,
-  input  logic [21:0] probe_texel_u,                        // whole texels, half a texel up
-  input  logic [21:0] probe_texel_v,
+  input  logic [29:7] probe_u,                              // whole texels and the half-texel bit
+  input  logic [29:7] probe_v,
 
   // half result, held for one cycle
   output logic        result_valid,
-  output logic [2:0]  result_slot,
+  output logic [SLOT_BITS-1:0] result_slot,
   output logic [63:0] result_mask,
   output logic        result_clipped
 );
 
-  // Texel tests of one axis. The position arrives half a texel up, so the
-  // bilinear pair is texel t (its integer part) and texel t - 1.
+  // Texel tests of one axis. The bilinear pair is texel t - 1 and texel t,
+  // where t is the whole part of the position plus its half-texel bit.
   function automatic logic [10:0] axis_texels(
-    input logic [21:0] whole,
-    input logic [16:0] origin,
-    input logic [13:0] size,
+    input logic [29:7] position,
+    input logic [16:0] negated_origin,
+    input logic [13:0] negated_size,
     input logic        empty
   );
-    logic signed [23:0] texel;
-    logic signed [23:0] offset;
-    logic               below_size;
-    logic               at_size;
-    logic               on_high;
-    logic               on_low;
+    logic signed [23:0] whole;
+    logic               half;
+    logic signed [23:0] offset;                             // t less the origin
+    logic signed [23:0] beyond;                             // t less the size
+    logic               whole_negative;
+    logic               whole_zero;
+    logic               whole_minus_one;
+    logic               high_on_level;
+    logic               low_on_level;
 
-    texel = {{2{whole[21]}}, whole};
-    offset = texel - {{7{origin[16]}}, origin};
-    below_size = texel < $signed({10'd0, size});
-    at_size = texel == $signed({10'd0, size});
-    on_high = ~empty & ~texel[23] & below_size;
-    on_low = ~empty & ~texel[23] & (texel != 24'sd0) & (below_size | at_size);
-    return {on_low, on_high, offset[23:8] == 16'd0, offset[7:0]};
+    whole = {{2{position[29]}}, position[29:8]};
+    half = position[7];
+    offset = whole + {{7{negated_origin[16]}}, negated_origin} + {23'd0, half};
+    beyond = whole + {{10{negated_size[13]}}, negated_size} + {23'd0, half};
+    whole_negative = whole[23];
+    whole_zero = whole == 24'sd0;
+    whole_minus_one = whole == -24'sd1;
+
+    // t in 0 to size - 1, and t - 1 likewise
+    high_on_level = (~whole_negative | (whole_minus_one & half)) & beyond[23];
+    low_on_level = ~whole_negative & (~whole_zero | half) & (beyond[23] | (beyond == 24'sd0));
+    return {~empty & low_on_level, ~empty & high_on_level, offset[23:8] == 16'd0, offset[7:0]};
   endfunction
 
   // Window columns of one axis. The origin is the anchor in texels, a
@@ -95,18 +105,18 @@ module fqu_raster (
     return {out_high | out_low, on_high | on_low, high_bits | low_bits};
   endfunction
 
-  logic [16:0] origin_u;                                    // anchor in texels
-  logic [16:0] origin_v;
-  logic [13:0] width;
-  logic [13:0] height;
+  logic [16:0] negated_origin_u;                            // anchor in texels
+  logic [16:0] negated_origin_v;
+  logic [13:0] negated_width;
+  logic [13:0] negated_height;
   logic [1:0]  gran;
-  logic [2:0]  slot;
+  logic [SLOT_BITS-1:0] slot;
   logic        field_clk;
 
   logic        stage_valid;
   logic        stage_first;
   logic        stage_last;
-  logic [2:0]  stage_slot;
+  logic [SLOT_BITS-1:0] stage_slot;
   logic [1:0]  stage_gran;
   logic [10:0] stage_texels_u;
   logic [10:0] stage_texels_v;
@@ -129,10 +139,10 @@ module fqu_raster (
   );
 
   always_ff @(posedge field_clk) begin
-    origin_u <= {{4{load_anchor_u[12]}}, load_anchor_u} << ({1'b0, load_gran} + 3'd1);
-    origin_v <= {{4{load_anchor_v[12]}}, load_anchor_v} << ({1'b0, load_gran} + 3'd1);
-    width <= load_width;
-    height <= load_height;
+    negated_origin_u <= {{4{load_negated_anchor_u[12]}}, load_negated_anchor_u} << ({1'b0, load_gran} + 3'd1);
+    negated_origin_v <= {{4{load_negated_anchor_v[12]}}, load_negated_anchor_v} << ({1'b0, load_gran} + 3'd1);
+    negated_width <= load_negated_width;
+    negated_height <= load_negated_height;
     gran <= load_gran;
     slot <= load_slot;
   end
@@ -158,8 +168,8 @@ module fqu_raster (
     stage_last <= probe_last;
     stage_slot <= slot;
     stage_gran <= gran;
-    stage_texels_u <= axis_texels(probe_texel_u, origin_u, width, probe_empty);
-    stage_texels_v <= axis_texels(probe_texel_v, origin_v, height, probe_empty);
+    stage_texels_u <= axis_texels(probe_u, negated_origin_u, negated_width, probe_empty);
+    stage_texels_v <= axis_texels(probe_v, negated_origin_v, negated_height, probe_empty);
   end
 
   // STAGE 2: WINDOW, DECODE AND ACCUMULATE

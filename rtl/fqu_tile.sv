@@ -27,6 +27,8 @@ module fqu_tile #(
 );
 
   localparam int LANE_BITS = 166;
+  localparam int SLOTS = 10;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   logic                 unit_rst_n;
 
@@ -61,7 +63,7 @@ module fqu_tile #(
   logic [3:0]           setup_count1;
   logic [23:0]          setup_step_u;
   logic [23:0]          setup_step_v;
-  logic [2:0]           setup_slot;
+  logic [SLOT_BITS-1:0] setup_slot;
 
   logic [1:0]           walker_free;
   logic [1:0]           read_load;
@@ -70,12 +72,12 @@ module fqu_tile #(
   logic [1:0][3:0]      read_count;
   logic [1:0][23:0]     read_step_u;
   logic [1:0][23:0]     read_step_v;
-  logic [1:0][12:0]     read_anchor_u;
-  logic [1:0][12:0]     read_anchor_v;
-  logic [1:0][13:0]     read_width;
-  logic [1:0][13:0]     read_height;
+  logic [1:0][12:0]     read_negated_anchor_u;
+  logic [1:0][12:0]     read_negated_anchor_v;
+  logic [1:0][13:0]     read_negated_width;
+  logic [1:0][13:0]     read_negated_height;
   logic [1:0][1:0]      read_gran;
-  logic [1:0][2:0]      read_slot;
+  logic [1:0][SLOT_BITS-1:0] read_slot;
 
   logic [1:0]           probe_valid;
   logic [1:0]           probe_first;
@@ -85,7 +87,7 @@ module fqu_tile #(
   logic [1:0][29:0]     probe_v;
 
   logic [1:0]           half_valid;
-  logic [1:0][2:0]      half_slot;
+  logic [1:0][SLOT_BITS-1:0] half_slot;
   logic [1:0][63:0]     half_mask;
   logic [1:0]           half_clipped;
 
@@ -135,15 +137,16 @@ module fqu_tile #(
 
   // CREDITS
   // The queue depth is returned one credit a cycle after reset, and each
-  // lane leaving the queue adds one more.
-  assign credit_send = credits_pending != 3'd0;
+  // lane leaving the queue adds one more. A lane's own credit leaves in the
+  // next cycle when none is waiting, to keep the credit loop short.
+  assign credit_send = admit | (credits_pending != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       credits_pending <= 3'd4;
       feed_credit <= 1'b0;
     end else begin
-      credits_pending <= credits_pending - 3'(credit_send) + 3'(admit);
+      credits_pending <= credits_pending + 3'(admit) - 3'(credit_send);
       feed_credit <= credit_send;
     end
   end
@@ -180,10 +183,12 @@ module fqu_tile #(
   );
 
   // CONTEXT REGISTER FILE
-  // Start positions are stored half a texel up, which turns the bilinear
-  // texel pair of a probe into its integer part and the texel below it.
+  // The rasterizers take the anchor and the level size negated, so that
+  // each of their tests is one adder with the probe's half-texel bit as
+  // carry in.
   fqu_ctx_rf #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES   (ENTRIES),
+    .SLOT_BITS (SLOT_BITS)
   ) u_ctx_rf (
     .clk            (clk),
     .rst_n          (unit_rst_n),
@@ -192,18 +197,18 @@ module fqu_tile #(
     .space          (context_space),
     .write_valid    (setup_valid),
     .write_single   (setup_single),
-    .write_start_u0 (setup_start_u0 + 30'd128),
-    .write_start_v0 (setup_start_v0 + 30'd128),
+    .write_start_u0 (setup_start_u0),
+    .write_start_v0 (setup_start_v0),
     .write_count0   (setup_count0),
-    .write_start_u1 (setup_start_u1 + 30'd128),
-    .write_start_v1 (setup_start_v1 + 30'd128),
+    .write_start_u1 (setup_start_u1),
+    .write_start_v1 (setup_start_v1),
     .write_count1   (setup_count1),
     .write_step_u   (setup_step_u),
     .write_step_v   (setup_step_v),
-    .write_anchor_u (setup_anchor_u),
-    .write_anchor_v (setup_anchor_v),
-    .write_width    (setup_level_width),
-    .write_height   (setup_level_height),
+    .write_negated_anchor_u (-setup_anchor_u),
+    .write_negated_anchor_v (-setup_anchor_v),
+    .write_negated_width    (-setup_level_width),
+    .write_negated_height   (-setup_level_height),
     .write_gran     (setup_gran),
     .write_slot     (setup_slot),
     .walker_free    (walker_free),
@@ -213,10 +218,10 @@ module fqu_tile #(
     .read_count     (read_count),
     .read_step_u    (read_step_u),
     .read_step_v    (read_step_v),
-    .read_anchor_u  (read_anchor_u),
-    .read_anchor_v  (read_anchor_v),
-    .read_width     (read_width),
-    .read_height    (read_height),
+    .read_negated_anchor_u  (read_negated_anchor_u),
+    .read_negated_anchor_v  (read_negated_anchor_v),
+    .read_negated_width     (read_negated_width),
+    .read_negated_height    (read_negated_height),
     .read_gran      (read_gran),
     .read_slot      (read_slot)
   );
@@ -242,23 +247,25 @@ module fqu_tile #(
       .probe_v      (probe_v[k])
     );
 
-    fqu_raster u_raster (
+    fqu_raster #(
+      .SLOT_BITS (SLOT_BITS)
+    ) u_raster (
       .clk            (clk),
       .rst_n          (unit_rst_n),
       .scan_en        (scan_en),
       .load           (read_load[k]),
-      .load_anchor_u  (read_anchor_u[k]),
-      .load_anchor_v  (read_anchor_v[k]),
-      .load_width     (read_width[k]),
-      .load_height    (read_height[k]),
+      .load_negated_anchor_u (read_negated_anchor_u[k]),
+      .load_negated_anchor_v (read_negated_anchor_v[k]),
+      .load_negated_width    (read_negated_width[k]),
+      .load_negated_height   (read_negated_height[k]),
       .load_gran      (read_gran[k]),
       .load_slot      (read_slot[k]),
       .probe_valid    (probe_valid[k]),
       .probe_first    (probe_first[k]),
       .probe_last     (probe_last[k]),
       .probe_empty    (probe_empty[k]),
-      .probe_texel_u  (probe_u[k][29:8]),
-      .probe_texel_v  (probe_v[k][29:8]),
+      .probe_u        (probe_u[k][29:7]),
+      .probe_v        (probe_v[k][29:7]),
       .result_valid   (half_valid[k]),
       .result_slot    (half_slot[k]),
       .result_mask    (half_mask[k]),
@@ -267,7 +274,9 @@ module fqu_tile #(
   end
 
   // RETURN
-  fqu_tile_return u_return (
+  fqu_tile_return #(
+    .SLOTS (SLOTS)
+  ) u_return (
     .clk           (clk),
     .rst_n         (unit_rst_n),
     .scan_en       (scan_en),

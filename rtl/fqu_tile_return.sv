@@ -1,5 +1,8 @@
 // Lane return stage joining the half results of each lane in arrival order.
-module fqu_tile_return (
+module fqu_tile_return #(
+  parameter int SLOTS = 10,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -16,11 +19,11 @@ module fqu_tile_return (
   input  logic [3:0]        fill_level,
   input  logic [12:0]       fill_anchor_u,
   input  logic [12:0]       fill_anchor_v,
-  output logic [2:0]        fill_slot,
+  output logic [SLOT_BITS-1:0] fill_slot,
 
   // half results
   input  logic [1:0]        half_valid,
-  input  logic [1:0][2:0]   half_slot,
+  input  logic [1:0][SLOT_BITS-1:0] half_slot,
   input  logic [1:0][63:0]  half_mask,
   input  logic [1:0]        half_clipped,
 
@@ -31,7 +34,10 @@ module fqu_tile_return (
   output logic [95:0]       ret_data
 );
 
-  localparam int SLOTS = 8;
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+
+  typedef logic [SLOT_BITS-1:0] slot_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
 
   logic [4:0]  slot_index [SLOTS];
   logic        slot_active [SLOTS];
@@ -42,13 +48,13 @@ module fqu_tile_return (
   logic        slot_clipped [SLOTS];
   logic [1:0]  slot_remaining [SLOTS];                      // half results still to come
 
-  logic [3:0]  used;                                        // slots from admission to the output register
-  logic [3:0]  filled;                                      // slots from setup to the output register
-  logic [2:0]  head;
-  logic [2:0]  fill_pointer;
+  count_t      used;                                        // slots from admission to the output register
+  count_t      filled;                                      // slots from setup to the output register
+  slot_t       head;
+  slot_t       fill_pointer;
   logic        head_done;
   logic        take;
-  logic [3:0]  used_next;
+  count_t      used_next;
   logic        output_clk;
 
   assign fill_slot = fill_pointer;
@@ -68,9 +74,9 @@ module fqu_tile_return (
     logic        clipped;
     logic [1:0]  remaining;
 
-    assign fill_here = fill_valid & (fill_pointer == 3'(i));
-    assign hits[0] = half_valid[0] & (half_slot[0] == 3'(i));
-    assign hits[1] = half_valid[1] & (half_slot[1] == 3'(i));
+    assign fill_here = fill_valid & (fill_pointer == slot_t'(i));
+    assign hits[0] = half_valid[0] & (half_slot[0] == slot_t'(i));
+    assign hits[1] = half_valid[1] & (half_slot[1] == slot_t'(i));
 
     fqu_clock_gate u_lane_gate (
       .clk         (clk),
@@ -126,25 +132,29 @@ module fqu_tile_return (
   end
 
   // HEAD OF THE RING
-  assign head_done = (filled != 4'd0) & (slot_remaining[head] == 2'd0);
+  assign head_done = (filled != '0) & (slot_remaining[head] == 2'd0);
   assign take = head_done & (~ret_valid | ret_ready);
 
   // POINTERS
-  assign used_next = used + 4'(reserve) - 4'(take);
+  assign used_next = used + count_t'(reserve) - count_t'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used <= 4'd0;
-      filled <= 4'd0;
-      head <= 3'd0;
-      fill_pointer <= 3'd0;
+      used <= '0;
+      filled <= '0;
+      head <= '0;
+      fill_pointer <= '0;
       space <= 1'b1;
     end else begin
       used <= used_next;
-      filled <= filled + 4'(fill_valid) - 4'(take);
-      head <= head + 3'(take);
-      fill_pointer <= fill_pointer + 3'(fill_valid);
-      space <= used_next < 4'(SLOTS);
+      filled <= filled + count_t'(fill_valid) - count_t'(take);
+      if (take) begin
+        head <= (head == slot_t'(SLOTS - 1)) ? '0 : head + slot_t'(1);
+      end
+      if (fill_valid) begin
+        fill_pointer <= (fill_pointer == slot_t'(SLOTS - 1)) ? '0 : fill_pointer + slot_t'(1);
+      end
+      space <= used_next < count_t'(SLOTS);
     end
   end
 
