@@ -734,9 +734,12 @@ module fqu_tb;
     core_rise = cycle + 1;
   endtask
 
-  task automatic pulse_apb_reset(input int width);
-    @(posedge apb_clk);
-    #(APB_RESET_NS);
+  // Without wait the pulse starts at once, which the caller uses within the first half of an APB cycle.
+  task automatic pulse_apb_reset(input int width, input bit wait_edge);
+    if (wait_edge) begin
+      @(posedge apb_clk);
+      #(APB_RESET_NS);
+    end
     apb_rst_n = 0;
     apb_fall = apb_cycle + 1;
     apb_rise = NEVER;
@@ -1098,8 +1101,8 @@ module fqu_tb;
 
   // APB RESET RUN
   task automatic run_apb_reset();
-    logic [31:0] words [4];
-    int delays [4];
+    logic [31:0] words [5];
+    int delays [5];
     int access_waits;
     int uses [16];
     int spare;
@@ -1128,20 +1131,22 @@ module fqu_tb;
     words[1] = 32'hA096_03E8;
     words[2] = 32'h7010_0040;
     words[3] = 32'h9020_0100;
+    words[4] = 32'hA096_03E8;
 
     // cut points from the first access cycle to the completing one
     apb_read_expect(8'(4 * other), desc_mem[other][31:0], 0);
     access_waits = apb_waits;
-    delays[0] = 0;
-    delays[1] = access_waits / 2;
-    delays[2] = access_waits - 1;
-    delays[3] = access_waits;
+    delays[0] = -1;
+    delays[1] = 0;
+    delays[2] = access_waits / 2;
+    delays[3] = access_waits - 1;
+    delays[4] = access_waits;
     $display("apb_reset: a descriptor access takes %0d wait states", access_waits);
 
     gap_percent = 20;
     ready_percent = 85;
     start_traffic(0, NEVER);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 5; p++) begin
       wait_waves(4);
 
       // no wave may take the spare entry while its word is unknown
@@ -1153,9 +1158,15 @@ module fqu_tb;
       fork
         apb_access(0, 1, 8'(4 * spare), words[p]);
         begin
-          wait (apb_phase == 2);
-          repeat (delays[p]) @(posedge apb_clk);
-          pulse_apb_reset(2);
+          if (delays[p] < 0) begin
+            wait (apb_phase == 1);
+            #(APB_RESET_NS);
+            pulse_apb_reset(2, 0);
+          end else begin
+            wait (apb_phase == 2);
+            repeat (delays[p]) @(posedge apb_clk);
+            pulse_apb_reset(2, 1);
+          end
         end
       join
       cut = apb_cut;
