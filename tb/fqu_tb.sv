@@ -830,8 +830,15 @@ module fqu_tb;
   endtask
 
   task automatic report(input int first_sent);
+    int invalid;
+    invalid = 0;
+    for (int n = first_sent; n < expect_tail; n++)
+      if (expect_kind[n] == EMPTY)
+        invalid++;
     $display("%s: %0d waves, %0d records checked, %0d cycles", test_name, expect_tail - first_sent,
              records_checked, cycle);
+    if (invalid > 0)
+      $display("%s: %0d waves met an invalid descriptor and returned the empty record", test_name, invalid);
     if (races_old + races_new > 0)
       $display("%s: %0d waves met a descriptor write, %0d took the old entry and %0d the new",
                test_name, races_old + races_new, races_old, races_new);
@@ -860,6 +867,7 @@ module fqu_tb;
       last = first_sent + set_waves - 1;
       average = real'(expect_done[last] - expect_done[first_sent + first_measured]) /
                 real'(set_waves - 1 - first_measured);
+      $display("%s: %0.3f cycles per wave from wave %0d to wave %0d", name, average, first_measured + 1, set_waves);
       $display("FIGURE %s %0.1f", figure, average);
       if (average > limit)
         fail($sformatf("%s is %0.3f cycles per wave, above %0.1f", figure, average, limit));
@@ -926,7 +934,7 @@ module fqu_tb;
     $display("apb: %0d operations from apb.ops.hex", count);
   endtask
 
-  // Returns the entries whose word changed, so the run can show that traffic used one.
+  // Returns the entries whose word changed, so the run can show that traffic used one of them.
   task automatic rewrite_table(input string name, output logic [15:0] changed);
     load_set(name);
     for (int i = 0; i < 16; i++)
@@ -940,7 +948,7 @@ module fqu_tb;
     for (int n = first_sent; n < expect_tail; n++)
       if (expect_kind[n] == FILE && changed[wave_tex[expect_file[n]]])
         return;
-    fail("bench: no wave used a rewritten descriptor");
+    fail("bench: no wave used the descriptor entries under test");
   endtask
 
   task automatic run_apb();
@@ -1082,7 +1090,7 @@ module fqu_tb;
         pulse_core_reset(2);
       end
     join
-    $display("core_reset: descriptor write cut by the core reset ended with pslverr %0d", apb_error);
+    $display("core_reset: the descriptor write under the core reset ended with pslverr %0d", apb_error);
     recover_core_reset();
 
     // long reset, accesses while CORE_RESET reads 1
