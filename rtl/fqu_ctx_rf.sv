@@ -275,8 +275,9 @@ module fqu_ctx_rf #(
 
   // LOWEST FREE PICKERS
   // The pickers see a freed entry one cycle late, which keeps the read
-  // path out of them. Setup takes at least one cycle, so the entries that
-  // the budget has counted are always visible by the time they are written.
+  // path out of them. Setup takes at least two cycles, so an entry that
+  // the budget counted at admission is visible to them by the time the
+  // lane is written.
   assign pickable = free_entries & ~write_entries0 & ~write_entries1;
   assign first_free = pickable & (~pickable + ENTRIES'(1));
   assign second_free = (pickable & ~first_free) & (~(pickable & ~first_free) + ENTRIES'(1));
