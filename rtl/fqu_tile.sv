@@ -1,6 +1,6 @@
 // Tile partition computing the coverage masks of four lanes per wave.
 module fqu_tile #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
