@@ -58,10 +58,10 @@ opt
 setundef -zero
 
 # LOGIC
-# ABC maps for least delay with no target. Given the period, it recovers
-# area against its own delay model, which reads far short of the Liberty
-# timing at SS. The tile then missed the period by 380 ps at synthesis,
-# where this mapping leaves 70 ps for 12 percent more area.
+# ABC maps by delay with a target below the period, which leaves room for
+# wires and the clock tree. Against plain delay mapping with no target, the
+# tile came out at 44,527 cells and 6,198 um2 in place of 61,335 cells and
+# 7,605 um2, with 145 ps of slack at SS before placement in place of 185 ps.
 # Each output is taken as loaded by about four gate inputs.
 set constraints_file $build_dir/1_synth.abc.constr
 set channel [open $constraints_file w]
@@ -72,7 +72,7 @@ set liberty_args {}
 foreach lib $libs(ss,LVT) {
     lappend liberty_args -liberty $lib
 }
-abc -script "+strash;dch;map;topo;stime,-c;buffer,-c;upsize;dnsize" \
+abc -script "+strash;&get -n;&if -g;&synch2;&nf -D 650;&put;topo;stime,-c;buffer,-c;upsize;dnsize" \
     -constr $constraints_file {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
