@@ -105,7 +105,7 @@ check "scan flops" {
     } elseif {[string match SDFH* $master_name]} {
       incr scan_flops
       set net [[$inst findITerm SE] getNet]
-      for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $scan_enable_net} {incr depth} {
+      for {set depth 0} {$depth < 1000 && $net ne "NULL" && $net ne $scan_enable_net} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
           break
