@@ -76,15 +76,16 @@ if {$pin_low > 0 && $pin_high == 0} {
 }
 
 # OUTLINE
-# The band between the tile rows holds the top's own cells at 55% after
-# the clock tree and repair have added a fifth, beside its macros and their
-# keep-outs.
+# The band between the tile rows holds the top's own cells at only 40%
+# once the clock tree and repair have added a fifth, beside its macros and
+# their keep-outs, because every bus between the tiles, the SRAMs and the
+# centre runs along it.
 set row_height 0.27
 set site_width 0.054
 set edge 2.16
 set channel 8.1
 set halo 1.08
-set band_utilization 0.55
+set band_utilization 0.40
 set growth 1.2
 
 set macro_keepout_area 0.0
