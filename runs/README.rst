@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that reached a stage or decided something. WNS and TNS are
+setup at SS with the functional SDC, 5% derates and 28 ps uncertainty, with
+ideal clocks before the clock tree. Areas are standard-cell area without
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``tile-synthesis``
+     - 0a4a529
+     - fqu_tile
+     - synthesis, three ABC scripts
+     - +145 (best script)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 6198
+   * - ``trial-placement``
+     - bae4a02
+     - fqu_tile
+     - placement
+     - +47.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 6752
+   * - ``trial-placement``
+     - bae4a02
+     - fqu_top
+     - placement
+     - -0.3
+     - -0.3
+     - not run
+     - 0
+     - not run
+     - 6504
+
+Records
+-------
+
+- ``tile-synthesis.rst``: the ABC script and the register file size (ENTRIES).
+- ``trial-placement.rst``: both levels placed at full size on their floorplans.

@@ -1,0 +1,69 @@
+# Pontypool-FQU
+
+Pontypool-FQU is the footprint coverage-mask query unit of the texture unit.
+For each shader lane it takes a texture coordinate and its screen
+derivatives, and returns the texel groups that the anisotropic footprint
+touches as a 64-bit mask over an 8x8 window, with the window's anchor and the
+mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
+as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
+SRAM macros, placed 96 times on the chip.
+
+![Placed top level](runs/fqu_top_place.png)
+
+The design is not signed off. Both levels are placed; clock trees, routing,
+GDS and the full sign-off run are still open.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, tile, placed | 943 ps, WNS >= -47 ps | +47.9 ps | `trial-placement`, bae4a02 |
+| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | -0.3 ps | `trial-placement`, bae4a02 |
+| Sustained rate, p <= 4, 8 keys | 8.0 cycles a wave | 8.0 | bench `test=workload` |
+| Sustained rate, p = 16 | 32.0 cycles a wave | 28.4 | bench `test=p16` |
+| Tile cells | about 25,000 (50,000 locked) | 44,527 at synthesis | `tile-synthesis` |
+| Top's own cells | about 18,000 (36,000 locked) | 34,173 at synthesis | `trial-placement` |
+| Tile outline | 1:2, 56% at the floorplan | 79.4 x 158.8 um, 55.8% | `trial-placement` |
+| Top die | about 275 x 325 um | 346.1 x 398.0 um | `trial-placement` |
+| Hold at SS and FF | no violation | not run | |
+| SLVT share | at most 28% per level | 0% (LVT only) | floorplan check |
+| Static IR drop | 0.5% tile, 2.5% top | not run | |
+| Sign-off | SIGNOFF PASS at both levels | not run | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table (`design_review.rst`) |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model, its self-test and the case generator |
+| `tests/cases/` | generated test cases |
+| `tb/` | top-level testbench, unit benches, simulation models of the SRAM macros |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | floorplan check and flow helpers |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
+Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command,
+which the project needs as a tool. Only its SIGNOFF PASS counts as signed
+off.
+
+## Use
+
+| Command | Does |
+|---|---|
+| `make tile` | tile synthesis, floorplan, power grid, placement and views |
+| `make top` | top synthesis through placement, after the tile's views |
+| `make check-tile`, `make check-top` | floorplan and target check on a placed database |
+| `tb/run_bench.sh` | all runs of the top-level bench in Verilator |
+| `python3 model/test_model.py` | model self-test |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `bash .ci/run` | the landing checks (the test command) |
+
+`build/` holds every result. It may be a link to a cache folder, and `make`
+rebuilds any stage whose inputs have changed in content.
