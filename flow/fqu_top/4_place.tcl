@@ -16,8 +16,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
 # Tiles and SRAMs stay where the floorplan put them, and so do the pins.
+# The routability mode is left off, because the band routes without
+# overflow and the mode doubles the run time.
 set density 0.60
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -density $density
 
 # REPAIR
 estimate_parasitics -placement
