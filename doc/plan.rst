@@ -457,3 +457,115 @@ location. A tile has four chains. The top's own chains are formed per clock
 domain, and none ends on a synchronizer's first stage. In ``shift`` mode both
 clocks run at 10 ns with ``scan_en`` at 1, and in ``func`` mode ``scan_en``
 is 0.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of width to height 1:2 with every pin on the short
+edge that faces the band. Its outline is sized from the cell area after the
+scan swap at 56% utilization. Synthesis at ENTRIES = 12 gives
+6,198 um2 of cells and 7,532 flip-flops, and the swap to SDFH adds about
+0.073 um2 a flip-flop, so the core is about 6,748 / 0.56 = 12,050 um2. On the
+row and site grid that is a core of 77.22 x 156.60 um and a die of
+79.38 x 158.76 um (run ``trial-placement``).
+
+The pin edge holds the input register and queue at one end and the return
+stage at the other. The setup unit, the register file and the walker and
+rasterizer pairs fill the rest, and placement keeps the register file's read
+ports beside their consumers.
+
+The tile routes its signals on M1 to M5 only. Its supply pins are the M6
+straps, and the layers above M5 are left open in its abstract apart from the
+grid, so the top can route over it on M6 and M7.
+
+Top
+~~~
+
+The top has two rows of four tiles with the spine band between them. The
+south row is mirrored (MX) and the north row upright (R0), so that every
+tile's pin edge faces the band. The die width is four tiles, three channels
+of 8.1 um and two 2.16 um margins. The band height is set so that the top's
+own cells, grown by a fifth for the clock tree and repair, fill 40% of the
+band beside the SRAM macros and their keep-outs. A denser band (55%, 66 um)
+overflowed global routing on M4 and M6, because every bus between the tiles,
+the SRAMs and the centre runs along it.
+
+Each SRAM pair sits under the two columns that it feeds, centred on the
+channel between them, with the west macro mirrored (MY) so that both pin
+edges face a 14 um logic channel. That channel holds the bank multiplexer,
+the write data fan-out, the column bus launch registers and the macros' hold
+buffers. The two response buffer macros face each other across the egress at
+the band centre, beside the merge.
+
+The channels between tiles carry soft placement blockages, so only repair
+buffers go there. The request and response pins sit on the south edge in the
+order of the interface document, and APB and scan pins on the west edge
+along the band.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder's launch registers and the merge's input registers sit in the
+band, up to about 150 um from a tile's pins. That wire with its repeaters,
+a register's clock-to-output or setup time and the top's logic beside it take
+about a third of the cycle, so the tile's SDC gives 350 ps outside on every
+``feed_`` and ``ret_`` port. Every tile port is registered inside the tile,
+which leaves 565 ps after uncertainty for the path from the pin to the first
+register. The same 350 ps apply to ``rst_n``, which comes from a register of
+the top's reset tree.
+
+Clock and power
+---------------
+
+``clk`` enters at the south edge centre and runs up the centre channel to
+the band, then east and west along the band with taps to every tile's clock
+pin, the band's registers and the SRAMs. The top's tree is balanced to the
+tiles' internal insertion delay, taken from the tile's Liberty view. The SRAM
+clock pins hang on the register tree with a set lead over the band registers,
+about 40 ps at FF and 70 ps at SS, because their 50 ps input hold would
+otherwise cost delay cells on about 1,300 inputs. The lead also has an upper
+bound: the SRAM read data (typical view only, less the 10% early derate)
+must still meet hold at the capturing registers at SS. ``apb_clk`` has its
+own small tree at the west end.
+
+The tile grid has M1 and M2 followpins, M5 vertical and M6 horizontal
+straps, and its supply pins on M6. The top grid has rails and M5 and M6
+straps in the band, M7 straps over the whole die that join the band's M6 and
+the tiles' M6 pins to M8, and an M8 and M9 mesh over the whole die that
+carries the power. The static IR drop budget of 3% per rail is split as 0.5%
+inside a tile and 2.5% in the top. The top is analysed with each rail fed
+from bumps at a 50 um pitch, each bump taken as several points on the M9
+straps under its pad, and with 6 mW per ``fakeram7_64x256`` and 3 mW per
+``fakeregfile_128x64``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flip-flops
+     - Cell area (um2)
+     - Die (um)
+   * - ``fqu_tile`` (ENTRIES = 12)
+     - 44,527
+     - 7,532
+     - 6,198
+     - 79.38 x 158.76
+   * - ``fqu_top`` own logic
+     - 34,173 (with 14 macro instances)
+     - 10,549
+     - 5,330 (11,949 with the SRAMs)
+     - 346.14 x 397.98
+
+Both levels are well above the estimates of 25,000 and 18,000 cells. The
+setup unit is about half of the tile: its exact rounding needs about 2,350
+partial-product bits over the four scaled derivatives, the centre and the
+half step. The merge is most of the top: 6,080 slot flip-flops and the mask
+OR. With eight tiles the macro holds about 390,000 cells. The figures come
+from the runs ``tile-synthesis`` and ``trial-placement``.
