@@ -211,8 +211,8 @@ if {$level eq "fqu_top"} {
 
   check "die area" {
     set area [expr {$die_width * $die_height}]
-    set plan [expr {275.0 * 325.0}]
-    list [expr {$area <= 1.1 * $plan}] [format "%.3f x %.3f um, %.0f um2 (plan 275 x 325 um, at most %.0f um2)" $die_width $die_height $area [expr {1.1 * $plan}]]
+    set plan [expr {346.14 * 397.98}]
+    list [expr {$area <= 1.02 * $plan}] [format "%.3f x %.3f um, %.0f um2 (plan 346.14 x 397.98 um, at most %.0f um2)" $die_width $die_height $area [expr {1.02 * $plan}]]
   }
 
   check "channels" {
