@@ -49,9 +49,20 @@ macros.
      - 0
      - not run
      - 6504
+   * - ``top-placement``
+     - 7dec9d1
+     - fqu_top
+     - placement, band at 40%, no routability mode
+     - +16.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 6518
 
 Records
 -------
 
 - ``tile-synthesis.rst``: the ABC script and the register file size (ENTRIES).
 - ``trial-placement.rst``: both levels placed at full size on their floorplans.
+- ``top-placement.rst``: the band height and the placer's routability mode at the top.

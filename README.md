@@ -18,7 +18,7 @@ GDS and the full sign-off run are still open.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile, placed | 943 ps, WNS >= -47 ps | +47.9 ps | `trial-placement`, bae4a02 |
-| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | -0.3 ps | `trial-placement`, bae4a02 |
+| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +16.4 ps | `top-placement`, 7dec9d1 |
 | Sustained rate, p <= 4, 8 keys | 8.0 cycles a wave | 8.0 | bench `test=workload` |
 | Sustained rate, p = 16 | 32.0 cycles a wave | 28.4 | bench `test=p16` |
 | Tile cells | about 25,000 (50,000 locked) | 44,527 at synthesis | `tile-synthesis` |
