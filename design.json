@@ -70,7 +70,9 @@
       "+test=apb",
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=4",
-      "+test=backpressure +seed=5"
+      "+test=backpressure +seed=5",
+      "+test=sensitive",
+      "+test=occupancy +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -280,6 +280,8 @@ module fqu_tb;
   int ready_percent;
   bit hold_ready_low;
   int stall_per_mille;
+  int stall_shortest;
+  int stall_spread;
   int stall_left;
   bit next_resp_ready;
   int blocked_run;
@@ -460,7 +462,7 @@ module fqu_tb;
       stall_left--;
       next_resp_ready = 0;
     end else if (stall_per_mille > 0 && next_random() % 1000 < stall_per_mille) begin
-      stall_left = 150 + next_random() % 350;
+      stall_left = stall_shortest + next_random() % stall_spread;
       next_resp_ready = 0;
     end else begin
       next_resp_ready = chance(ready_percent);
@@ -905,6 +907,24 @@ module fqu_tb;
     report(0);
   endtask
 
+  // OCCUPANCY RUN
+  // Short response stalls fill the tiles' return slots and then free them
+  // together, so setup refills the context register files in bursts.
+  task automatic run_occupancy();
+    load_set("occupancy");
+    program_descriptors();
+    gap_percent = 0;
+    ready_percent = 100;
+    stall_per_mille = 30;
+    stall_shortest = 4;
+    stall_spread = 120;
+    start_traffic(0, 2 * set_waves);
+    wait_waves(set_waves);
+    long_stall();
+    drain();
+    report(0);
+  endtask
+
   // APB RUN
   task automatic run_operations();
     int count;
@@ -1258,6 +1278,8 @@ module fqu_tb;
     ready_percent = 100;
     hold_ready_low = 0;
     stall_per_mille = 0;
+    stall_shortest = 150;
+    stall_spread = 350;
     stall_left = 0;
     next_resp_ready = 0;
     blocked_run = 0;
@@ -1296,6 +1318,8 @@ module fqu_tb;
       "p16":          run_stream("p16", 3, "wave_cycles_p16", 32.0);
       "anchors32":    run_stream("anchors32", 0, "", 0.0);
       "corners":      run_stream("corners", 0, "", 0.0);
+      "sensitive":    run_stream("sensitive", 0, "", 0.0);
+      "occupancy":    run_occupancy();
       "random":       run_random();
       "backpressure": run_backpressure();
       "apb":          run_apb();
