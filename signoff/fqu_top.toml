@@ -57,3 +57,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top's chains are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_request", "table_acknowledge", "core_reset_n"]
+reason = "the APB request and the table's acknowledge of the four-phase handshake, and the core-in-reset flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_request_write", "apb_request_index", "apb_request_data", "table_response_data"]
+reason = "held stable from before the request or the acknowledge rises until the other side has seen it through its synchronizer; the table loads them only in the cycle the synchronized request rises, and apb_prdata only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n", "apb_request", "table_acknowledge", "core_reset_n", "apb_request_write", "apb_request_index", "apb_request_data", "table_response_data"]
+modes = ["shift"]
+reason = "in shift mode scan_en selects SI on every flip-flop and the chains keep to one clock each, so the functional crossings carry no data"
