@@ -51,3 +51,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and their chains are swapped in and stitched after synthesis"
+
+[[coverage.exclude]]
+module = "fqu_ctx_rf"
+text = ["taken0 = order[1]", "taken0 = pick1"]
+reason = "walker 0 takes the queue head, or the port 0 write when the queue is empty, so its source is never the second queue entry or port 1"
+
+[[coverage.exclude]]
+module = "fqu_ctx_rf"
+text = ["if (position < ENTRIES) begin"]
+reason = "a shift source below order_count is below ENTRIES, because the order queue never holds more than ENTRIES contexts"

@@ -79,3 +79,18 @@ scheme = "other"
 from = ["rst_n", "apb_rst_n", "apb_request", "table_acknowledge", "core_reset_n", "apb_request_write", "apb_request_index", "apb_request_data", "table_response_data"]
 modes = ["shift"]
 reason = "in shift mode scan_en selects SI on every flip-flop and the chains keep to one clock each, so the functional crossings carry no data"
+
+[[coverage.exclude]]
+module = "fqu_ctx_rf"
+text = ["taken0 = order[1]", "taken0 = pick1"]
+reason = "walker 0 takes the queue head, or the port 0 write when the queue is empty, so its source is never the second queue entry or port 1"
+
+[[coverage.exclude]]
+module = "fqu_ctx_rf"
+text = ["if (position < ENTRIES) begin"]
+reason = "a shift source below order_count is below ENTRIES, because the order queue never holds more than ENTRIES contexts"
+
+[[coverage.exclude]]
+module = "fqu_apb"
+text = ["default: begin"]
+reason = "the two-bit handshake state only takes the three codes of its enumeration"
