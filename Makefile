@@ -114,3 +114,41 @@ clean:
 	rm -rf $(TILE) $(TOP)
 
 FORCE:
+
+# OWN CHECKS
+# Flat timing of the top with all eight tiles, a four-state reset simulation
+# and a scan shift through every chain, on the final netlists. Flat timing
+# reads the parasitics of the last sign-off run, one session a corner and
+# mode.
+.PHONY: flat-timing reset-sim scan-shift own-checks
+
+STA ?= sta
+OWN_CHECKS_THREADS ?= 2
+OWN_TOP_NETLIST ?= $(TOP)/6_final.v
+OWN_TILE_NETLIST ?= $(TILE)/6_final.v
+
+flat-timing:
+	@mkdir -p build/own_checks/flat
+	@status=0; \
+	for corner in ss ff; do \
+	  for mode in func shift; do \
+	    log=build/own_checks/flat/$${corner}_$$mode.log; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+	      $(STA) -no_init -no_splash -threads $(OWN_CHECKS_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(Error|flat timing: ((ss|ff) |PASS|FAIL))" $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+reset-sim:
+	@scripts/reset_sim.sh $(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST)
+
+scan-shift:
+	@scripts/scan_shift.sh $(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST)
+
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	exit $$status

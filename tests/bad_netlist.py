@@ -54,12 +54,22 @@ changes = {}
 if command == "remove-reset":
 
     # RESET TREE
-    # The first reset stage samples the rst_n port, so its QN is high in
-    # reset. Buffers keep and inverters flip that polarity.
-    stages = [name for name, (cell, pins, _, _) in instances.items() if cell.startswith(FLOPS) and pins.get("D") == "rst_n"]
-    if not stages:
+    # The first reset stage samples the rst_n port, through any port
+    # buffers, so its QN is high in reset. Buffers keep and inverters flip
+    # that polarity.
+    stage = None
+    queue = deque(["rst_n"])
+    while queue and stage is None:
+        net = queue.popleft()
+        for name, pin in loads.get(net, []):
+            cell, pins, _, _ = instances[name]
+            if cell.startswith(FLOPS) and pin == "D":
+                stage = name
+            elif re.match(r"(BUF|HB\d)", cell):
+                queue.append(pins["Y"])
+    if stage is None:
         sys.exit("remove-reset: no flop samples rst_n")
-    high_in_reset = {instances[stages[0]][1]["QN"]: True}
+    high_in_reset = {instances[stage][1]["QN"]: True}
     queue = deque(high_in_reset)
     while queue:
         net = queue.popleft()
