@@ -423,6 +423,8 @@ def fp32_centre_near_boundary(rng, size, target, direction, reach):
     if first >= limit:
         return None
     distance = first + size * rng.randrange((limit - 1 - first) // size + 1)
+    if first == 0 and rng.randrange(2):
+        distance = 0
     significand, rest = divmod(top - direction * distance, size)
     exponent = 142 - fraction_bits
     if rest or not (1 << 23) <= significand < (1 << 24) or not 1 <= exponent <= 254:
@@ -555,8 +557,10 @@ def centre_lane(rng, texture, gran, axis):
 # mantissas of one probe count, level and exponent come no nearer to a
 # rounding point than about 2^-11 of the LSB, so every combination of a
 # texture axis is searched once and up to 64 near products are kept for each
-# bit length of the distance. Probe counts other than powers of two set the
-# low bits of the product, and three quarters of the lanes take them.
+# bit length of the distance, class of probe count and level size. Only
+# p = 3 has an odd reciprocal in the setup's table, which the lowest product
+# bits need, the other counts that are no power of two set the bits above
+# it, and levels of 256 texels or more fill the product's middle columns.
 NEAR_HALF_STEPS = {}
 
 
@@ -577,14 +581,15 @@ def near_half_steps(rng, texture, axis):
                     else:
                         scaled = product << (exponent - 17)
                     level = select_level(scaled, truncated_log2(scaled) - LOG2P[probes], mips)
-                    numerator = (1024 + mantissa) * level_size(base, level) * RECIPROCAL[probes]
+                    size = level_size(base, level)
+                    numerator = (1024 + mantissa) * size * RECIPROCAL[probes]
                     rounded, up, down = rounding_margins(numerator, 34 - exponent)
                     if not 0 < rounded < (1 << HALF_STEP_BITS) - 2 or scaled >= 1 << 26:
                         continue
                     for distance, direction in ((up, 1), (down, -1)):
                         if distance >= 1 << 18:
                             continue
-                        bucket = (distance.bit_length(), probes & (probes - 1) == 0)
+                        bucket = (distance.bit_length(), probe_class(probes), size >= 256)
                         entry = (probes, level, bits, direction)
                         seen[bucket] += 1
                         if seen[bucket] <= 64:
@@ -595,10 +600,22 @@ def near_half_steps(rng, texture, axis):
     return NEAR_HALF_STEPS[key]
 
 
+def probe_class(probes):
+    if probes == 3:
+        return "three"
+    return "power" if probes & (probes - 1) == 0 else "other"
+
+
+# The distance is drawn toward the nearest products, and an empty bucket
+# gives way to the next larger distance.
 def half_step_candidates(rng, texture, axis):
-    bucket = (rng.randrange(19), rng.randrange(4) == 0)
-    found = near_half_steps(rng, texture, axis).get(bucket, [])
-    return rng.sample(found, min(6, len(found)))
+    kept = near_half_steps(rng, texture, axis)
+    kind = (rng.choice(("power", "three", "other", "other")), rng.randrange(4) != 0)
+    for bits in range(min(rng.randrange(19), rng.randrange(19)), 19):
+        found = kept.get((bits,) + kind, [])
+        if found:
+            return rng.sample(found, min(6, len(found)))
+    return []
 
 
 def half_step_lane(rng, texture, gran, axis):
@@ -775,7 +792,9 @@ def sensitive_lane(rng, texture, gran):
 
 
 # Sizes run from odd to multiples of 2^13, because exact scaled values at
-# each derivative exponent need their own power of two in the size.
+# each derivative exponent need their own power of two in the size. Half the
+# entries stop at mip count 2 to 4, so that large derivatives of any exponent
+# land on a level of some hundred texels.
 def sensitive_table(rng):
     table = []
     for index in range(16):
@@ -784,8 +803,7 @@ def sensitive_table(rng):
             high = max(1, 8191 >> zeros)
             odd = rng.randrange(min(high, max(1, 512 >> zeros)), high + 1) | 1
             sizes.append(min(8192, min(odd, high) << zeros))
-        most = max(sizes).bit_length()
-        mips = most if rng.randrange(3) else rng.randrange(1, most + 1)
+        mips = max(sizes).bit_length() if index % 2 == 0 else rng.randrange(2, 5)
         table.append((sizes[0], sizes[1], mips))
     return table
 
