@@ -15,7 +15,9 @@ module fqu_reset_tb;
 
   localparam int SIGNALS = 20;
   localparam int PHASES = 4;
-  localparam int TIMEOUT_CYCLES = 400;
+  localparam int BEAT_TIMEOUT = 64;  // core cycles for a beat to be taken
+  localparam int WAVE_TIMEOUT = 200;  // core cycles from the last beat to the last record
+  localparam int APB_TIMEOUT = 40;  // APB cycles for an access to complete
 
   localparam logic [7:0] STATUS_ADDRESS = 8'h40;
   localparam logic [31:0] DESCRIPTOR = {4'd7, 14'd64, 14'd64};
@@ -248,7 +250,7 @@ module fqu_reset_tb;
       req_gran = 2'd1;
       waited = 0;
       @(posedge clk);
-      while (req_ready !== 1'b1 && waited < TIMEOUT_CYCLES) begin
+      while (req_ready !== 1'b1 && waited < BEAT_TIMEOUT) begin
         waited++;
         @(posedge clk);
       end
@@ -258,12 +260,19 @@ module fqu_reset_tb;
     end
   endtask
 
+  int wave_cycles;
+
+  function automatic string wave_note();
+    if (wave_cycles < WAVE_TIMEOUT)
+      return $sformatf(", %0d cycles after its last beat", wave_cycles);
+    return "";
+  endfunction
+
   task automatic wait_for_waves(input int count, output bit returned);
-    int waited;
-    waited = 0;
-    while (waves_returned < count && waited < 4 * TIMEOUT_CYCLES) begin
+    wave_cycles = 0;
+    while (waves_returned < count && wave_cycles < WAVE_TIMEOUT) begin
       @(posedge clk);
-      waited++;
+      wave_cycles++;
     end
     returned = (waves_returned >= count);
   endtask
@@ -291,7 +300,7 @@ module fqu_reset_tb;
     apb_penable = 1'b1;
     waited = 0;
     @(posedge apb_clk);
-    while (apb_pready !== 1'b1 && waited < TIMEOUT_CYCLES) begin
+    while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
       waited++;
       @(posedge apb_clk);
     end
@@ -345,7 +354,7 @@ module fqu_reset_tb;
     phase = 1;
     send_beats(0, 7, taken);
     wait_for_waves(1, returned);
-    verdict(taken && returned, "traffic: a wave is taken and returns its last record",
+    verdict(taken && returned, $sformatf("%s%s", "traffic: a wave is taken and returns its last record", wave_note()),
             $sformatf("beats taken %0d, waves returned %0d, records %0d", taken, waves_returned, records));
     wait_core(20);
 
@@ -368,7 +377,7 @@ module fqu_reset_tb;
     expected_waves = waves_returned + 1;
     send_beats(0, 7, taken);
     wait_for_waves(expected_waves, returned);
-    verdict(taken && returned, "core reset: a wave after the reset returns its last record",
+    verdict(taken && returned, $sformatf("%s%s", "core reset: a wave after the reset returns its last record", wave_note()),
             $sformatf("beats taken %0d, waves returned %0d, records %0d", taken, waves_returned, records));
     wait_core(20);
 
@@ -401,7 +410,7 @@ module fqu_reset_tb;
         wait_for_waves(expected_waves, returned);
       end
     join
-    verdict(taken && returned, "APB reset: a wave during the APB reset returns its last record",
+    verdict(taken && returned, $sformatf("%s%s", "APB reset: a wave during the APB reset returns its last record", wave_note()),
             $sformatf("beats taken %0d, waves returned %0d", taken, waves_returned));
     wait (apb_edges_since_rise > APB_EXIT_EDGES);
     apb_access(1'b0, STATUS_ADDRESS, 'x, done, error);
