@@ -24,6 +24,8 @@ runs=(
   "+test=core_reset +seed=3"
   "+test=apb_reset +seed=4"
   "+test=backpressure +seed=5"
+  "+test=sensitive"
+  "+test=occupancy +seed=6"
 )
 
 # Verilator prints its own lines starting with "- " after $finish, so the verdict is the last other line.
