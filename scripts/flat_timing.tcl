@@ -8,7 +8,8 @@ proc setting {name default} {
 set ::env(FLOW_LEVEL) fqu_top
 source flow/common.tcl
 
-# One corner a session, as each level's views are written.
+# One corner a session, since with several loaded the clock latencies mix
+# corners. The parasitics are those of sign-off's own extraction.
 set corner [setting FLAT_CORNER ss]
 set mode [setting FLAT_MODE func]
 set extraction_corner [dict get {ss slow ff fast} $corner]

@@ -63,6 +63,7 @@ for level in tile top; do
     continue
   fi
 
+  rm -rf "$out/obj_$level"
   verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique $options --top-module fqu_scan_tb --Mdir "$out/obj_$level" \
     tests/scan/fqu_scan_tb.sv "$top_netlist" "$tile_netlist" tb/macros/*.sv \
