@@ -12,7 +12,7 @@ source flow/common.tcl
 # corners. The parasitics are those of sign-off's own extraction.
 set corner [setting FLAT_CORNER ss]
 set mode [setting FLAT_MODE func]
-set extraction_corner [dict get {ss slow ff fast} $corner]
+set extraction_corner [string toupper $corner]
 set top_netlist [setting FLAT_TOP_NETLIST build/fqu_top/6_final.v]
 set tile_netlist [setting FLAT_TILE_NETLIST build/fqu_tile/6_final.v]
 set top_spef [setting FLAT_TOP_SPEF build/signoff/fqu_top/parasitics/$extraction_corner.spef]
