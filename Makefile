@@ -7,17 +7,23 @@ OPENROAD ?= openroad
 
 TILE := build/fqu_tile
 TOP := build/fqu_top
-VIEWS := $(TILE)/views/fqu_tile.lef $(TILE)/views/fqu_tile_ss.lib $(TILE)/views/fqu_tile_tt.lib $(TILE)/views/fqu_tile_ff.lib
+VIEWS := $(TILE)/views/fqu_tile.lef $(TILE)/views/fqu_tile_ss.lib $(TILE)/views/fqu_tile_tt.lib $(TILE)/views/fqu_tile_ff.lib \
+  $(TILE)/views/fqu_tile.v
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # STAGE INPUTS
 # Each stage hashes the content of what it reads. Helpers of a level are the
-# files in flow/LEVEL/ other than the numbered stage scripts.
+# files in flow/LEVEL/ other than the numbered stage scripts. The scripts
+# that only the clock tree and later stages read, cts_* among the helpers,
+# are left out of the earlier stages' inputs.
 RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
-FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl,$(wildcard flow/*.*))
-helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*),$(wildcard flow/$(1)/*))
+LATE_SCRIPTS = flow/scan_stitch.tcl flow/stage_report.tcl
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py $(LATE_SCRIPTS),$(wildcard flow/*.*))
+helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*) $(wildcard flow/$(1)/cts_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
+late_stage_inputs = $(call stage_inputs,$(1),$(2)) $(LATE_SCRIPTS) $(wildcard flow/$(1)/cts_*)
 
 # One OpenROAD stage: level, stage, input file.
 define openroad_stage
@@ -29,25 +35,31 @@ endef
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tile top check-tile check-top clean FORCE
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile
-.PHONY: synth-top floorplan-top pdn-top place-top
+.PHONY: all tile top check-tile check-top signoff clean FORCE
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile route-tile finish-tile views-tile
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top
 
 all: tile top
 
-tile: place-tile views-tile
-top: place-top
+tile: finish-tile views-tile
+top: finish-top
 
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 pdn-tile: $(TILE)/3_pdn.odb
 place-tile: $(TILE)/4_place.odb
+cts-tile: $(TILE)/5_cts.odb
+route-tile: $(TILE)/6_route.odb
+finish-tile: $(TILE)/6_final.gds
 views-tile: $(VIEWS)
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
+cts-top: $(TOP)/5_cts.odb
+route-top: $(TOP)/6_route.odb
+finish-top: $(TOP)/6_final.gds
 
 # SYNTHESIS
 build/%/1_synth.hash: FORCE
@@ -83,16 +95,56 @@ build/%/4_place.hash: build/%/3_pdn.odb FORCE
 build/%/4_place.odb: build/%/4_place.hash
 	$(call openroad_stage,$*,4_place,build/$*/3_pdn.odb)
 
+# SCAN CHAINS AND CLOCK TREE
+build/%/5_cts.hash: build/%/4_place.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(call late_stage_inputs,$*,5_cts)
+
+build/%/5_cts.odb: build/%/5_cts.hash
+	$(call openroad_stage,$*,5_cts,build/$*/4_place.odb)
+
+# ROUTING
+build/%/6_route.hash: build/%/5_cts.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(call late_stage_inputs,$*,6_route)
+
+build/%/6_route.odb: build/%/6_route.hash
+	$(call openroad_stage,$*,6_route,build/$*/5_cts.odb)
+
+# FINISH
+# Fill, the final database, DEF, netlist and parasitics.
+build/%/6_final.hash: build/%/6_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(call late_stage_inputs,$*,7_finish)
+
+build/%/6_final.odb: build/%/6_final.hash
+	$(call openroad_stage,$*,7_finish,build/$*/6_route.odb)
+
+# GDS
+# Cells stay instances of the platform's layouts. The top takes the tile's
+# layout and keeps the SRAMs as black boxes.
+TOP_STREAM_FILES = $(TILE)/6_final.gds $(TILE)/views/fqu_tile.lef \
+  $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+TOP_STREAM_ARGS = --block $(TILE)/6_final.gds --lef $(TILE)/views/fqu_tile.lef \
+  --lef $(PLATFORM_LEF)/fakeram7_64x256.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+$(TOP)/gds.hash: $(TILE)/6_final.gds
+
+build/%/gds.hash: build/%/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $< build/$*/6_final.def flow/stream_gds.py $(if $(filter fqu_top,$*),$(TOP_STREAM_FILES))
+
+build/%/6_final.gds: build/%/gds.hash
+	@echo "$* gds"
+	@python3 flow/stream_gds.py build/$*/6_final.def $@ --top $* --picture build/$*/6_final.png \
+	  $(if $(filter fqu_top,$*),$(TOP_STREAM_ARGS)) > build/$*/6_final_gds.log 2>&1 \
+	  || { tail -n 30 build/$*/6_final_gds.log; exit 1; }
+
 # TILE VIEWS
 # Each Liberty view comes from a session with its corner alone loaded.
-$(TILE)/views.hash: $(TILE)/4_place.odb FORCE
-	@scripts/stage_hash.sh $@ $< flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
+$(TILE)/views.hash: $(TILE)/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE)/6_final.spef flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
 
 $(VIEWS) &: $(TILE)/views.hash
 	@mkdir -p $(TILE)/views
 	@for corner in ss tt ff; do \
 	  echo "fqu_tile views $$corner"; \
-	  FLOW_LEVEL=fqu_tile FLOW_IN=$(TILE)/4_place.odb FLOW_OUT=$(TILE)/views FLOW_CORNER=$$corner \
+	  FLOW_LEVEL=fqu_tile FLOW_IN=$(TILE)/6_final.odb FLOW_OUT=$(TILE)/views FLOW_CORNER=$$corner \
 	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(TILE)/views_$$corner.log 2>&1 || { tail -n 30 $(TILE)/views_$$corner.log; exit 1; }; \
 	done
@@ -109,6 +161,18 @@ check-tile: $(TILE)/4_place.odb
 
 check-top: $(TOP)/4_place.odb
 	$(call floorplan_check,fqu_top,$<)
+
+# SIGN-OFF
+# Both levels are judged even when the first fails. The project's own
+# checks go in SIGNOFF_CHECKS, each a command that fails on a miss.
+SIGNOFF_CHECKS =
+
+signoff: tile top
+	@status=0; \
+	signoff run signoff/fqu_tile.toml --out build/signoff/fqu_tile || status=1; \
+	signoff run signoff/fqu_top.toml --out build/signoff/fqu_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(TILE) $(TOP)

@@ -37,12 +37,14 @@ unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 # Both corners are repaired, setup at SS and hold at FF above all. The
-# hold margin covers the few picoseconds by which a tile's hold reads worse
-# in flat timing of the top than alone.
+# hold margin of 10 ps covers the few picoseconds by which a tile's hold
+# reads worse in flat timing of the top than alone, and the 8 ps that the
+# extracted wires took from the estimate in the trial run. Setup keeps
+# 10 ps for the routes.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -51,4 +53,5 @@ estimate_parasitics -placement
 
 write_db $::env(FLOW_OUT)
 
+set stage_lines [lmap {chain length} $chain_lengths {format "scan chain %d       %d flops" $chain $length}]
 source flow/stage_report.tcl
