@@ -16,6 +16,18 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# PORT NETS
+# An output port's net gets a name of its own. Under the port's name the
+# timer takes the net's inner nodes in the extracted parasitics for pins of
+# the port, and 98 output nets of the tile were left partly annotated.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getName] ne [$bterm getName]} {
+    continue
+  }
+  $net rename [regsub {^([^\[]+)} [$bterm getName] {\1_port}]
+}
+
 # FINAL DATABASE, DEF AND NETLIST
 # They are written before extraction, which drops the router's patches.
 set final_base [file rootname $::env(FLOW_OUT)]
