@@ -60,9 +60,21 @@ macros.
      - not run
      - 6518
 
+   * - ``tile-first-signoff``
+     - 2867ab1
+     - fqu_tile
+     - GDS, full sign-off run (FAIL)
+     - -1.1
+     - -1.5
+     - +3.7 (FF)
+     - 0
+     - 0 router, 0 judged by the deck
+     - 7398
+
 Records
 -------
 
 - ``tile-synthesis.rst``: the ABC script and the register file size (ENTRIES).
 - ``trial-placement.rst``: both levels placed at full size on their floorplans.
 - ``top-placement.rst``: the band height and the placer's routability mode at the top.
+- ``tile-first-signoff.rst``: the tile routed to GDS and its first full sign-off run.
