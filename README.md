@@ -10,8 +10,11 @@ SRAM macros, placed 96 times on the chip.
 
 ![Placed top level](runs/fqu_top_place.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and the full sign-off run are still open.
+The design is not signed off. The tile has been routed to GDS and has had
+one full sign-off run, which failed on setup slack (-1.1 ps), port
+buffers and annotation of its output port nets (the open items are in
+`signoff/pending`). The top is placed; its clock tree, routing, GDS and
+sign-off run are still open.
 
 ## Targets and results
 
@@ -25,10 +28,12 @@ GDS and the full sign-off run are still open.
 | Top's own cells | about 18,000 (36,000 locked) | 34,173 at synthesis | `trial-placement` |
 | Tile outline | 1:2, 56% at the floorplan | 79.4 x 158.8 um, 55.8% | `trial-placement` |
 | Top die | about 275 x 325 um | 346.1 x 398.0 um | `trial-placement` |
-| Hold at SS and FF | no violation | not run | |
+| Tile setup at SS, routed | WNS >= 0 | -1.1 ps (2 endpoints) | `tile-first-signoff`, 2867ab1 |
+| Tile hold at FF, routed | WNS >= 0 | +3.7 ps | `tile-first-signoff`, 2867ab1 |
+| Top hold at SS and FF | no violation | not run | |
 | SLVT share | at most 28% per level | 0% (LVT only) | floorplan check |
 | Static IR drop | 0.5% tile, 2.5% top | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL, top not run | `tile-first-signoff` |
 
 ## Layout of the repository
 
