@@ -71,6 +71,17 @@ macros.
      - 0 router, 0 judged by the deck
      - 7398
 
+   * - ``tile-first-signoff``, second run
+     - e6a6942
+     - fqu_tile
+     - GDS, full sign-off run (FAIL: slack, port buffers, record)
+     - -1.1
+     - -1.5
+     - +3.7 (FF)
+     - 0
+     - 0 router, 0 judged by the deck
+     - 7398
+
 Records
 -------
 

@@ -64,3 +64,22 @@ Diagnosis and fixes
 
 Not run: the top level, flat timing across both levels, and a second full
 run of the tile with these fixes.
+
+Second run
+----------
+
+The first run's routed database was finished again with the renamed output
+port nets (the finish stage of e6a6942) and signed off again. Parasitics,
+power and IR then passed, and every other check kept its verdict:
+
+::
+
+    PASS  parasitics   (98 partly annotated nets before)
+    PASS  power        power_mw=5.5258 (internal 3.59, switching 1.85, leakage 0.08, clock 1.58)
+    PASS  ir           ir_drop_pct=0.157 (limit 0.5), 1.10 mV
+    OPEN  slack        setup/func/SS: -0.001148 ns; hold at FF +3.7 ps, at TT +8.5 ps
+    OPEN  electrical   port_buffers: feed_valid, ret_ready
+    OPEN  record       runs/signoff.csv has no row for fqu_tile
+
+The power is that of the tile under the top's workload run, on the final
+netlist with extracted parasitics at the typical corner.

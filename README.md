@@ -11,9 +11,9 @@ SRAM macros, placed 96 times on the chip.
 ![Placed top level](runs/fqu_top_place.png)
 
 The design is not signed off. The tile has been routed to GDS and has had
-one full sign-off run, which failed on setup slack (-1.1 ps), port
-buffers and annotation of its output port nets (the open items are in
-`signoff/pending`). The top is placed; its clock tree, routing, GDS and
+two full sign-off runs. The second failed only on setup slack (-1.1 ps on
+two endpoints), two unbuffered input ports and the missing record of its
+figures (the open items are in `signoff/pending`). The top is placed; its clock tree, routing, GDS and
 sign-off run are still open.
 
 ## Targets and results
@@ -32,7 +32,7 @@ sign-off run are still open.
 | Tile hold at FF, routed | WNS >= 0 | +3.7 ps | `tile-first-signoff`, 2867ab1 |
 | Top hold at SS and FF | no violation | not run | |
 | SLVT share | at most 28% per level | 0% (LVT only) | floorplan check |
-| Static IR drop | 0.5% tile, 2.5% top | not run | |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top not run | `tile-first-signoff` |
 | Sign-off | SIGNOFF PASS at both levels | tile FAIL, top not run | `tile-first-signoff` |
 
 ## Layout of the repository
