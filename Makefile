@@ -19,7 +19,7 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
 LATE_SCRIPTS = flow/scan_stitch.tcl flow/stage_report.tcl
-FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py $(LATE_SCRIPTS),$(wildcard flow/*.*))
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py flow/slvt_swap.tcl $(LATE_SCRIPTS),$(wildcard flow/*.*))
 helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*) $(wildcard flow/$(1)/cts_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
@@ -36,12 +36,12 @@ endef
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all tile top check-tile check-top signoff clean FORCE
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile route-tile finish-tile views-tile
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile route-tile finish-tile eco-tile views-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top
 
 all: tile top
 
-tile: finish-tile views-tile
+tile: finish-tile eco-tile views-tile
 top: finish-top
 
 synth-tile: $(TILE)/1_synth.v
@@ -51,6 +51,7 @@ place-tile: $(TILE)/4_place.odb
 cts-tile: $(TILE)/5_cts.odb
 route-tile: $(TILE)/6_route.odb
 finish-tile: $(TILE)/6_final.gds
+eco-tile: $(TILE)/8_eco.gds
 views-tile: $(VIEWS)
 
 synth-top: $(TOP)/1_synth.v
@@ -120,11 +121,11 @@ build/%/6_final.odb: build/%/6_final.hash
 # GDS
 # Cells stay instances of the platform's layouts. The top takes the tile's
 # layout and keeps the SRAMs as black boxes.
-TOP_STREAM_FILES = $(TILE)/6_final.gds $(TILE)/views/fqu_tile.lef \
+TOP_STREAM_FILES = $(TILE)/8_eco.gds $(TILE)/views/fqu_tile.lef \
   $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
-TOP_STREAM_ARGS = --block $(TILE)/6_final.gds --lef $(TILE)/views/fqu_tile.lef \
+TOP_STREAM_ARGS = --block $(TILE)/8_eco.gds --lef $(TILE)/views/fqu_tile.lef \
   --lef $(PLATFORM_LEF)/fakeram7_64x256.lef --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
-$(TOP)/gds.hash: $(TILE)/6_final.gds
+$(TOP)/gds.hash: $(TILE)/8_eco.gds
 
 build/%/gds.hash: build/%/6_final.odb FORCE
 	@scripts/stage_hash.sh $@ $< build/$*/6_final.def flow/stream_gds.py $(if $(filter fqu_top,$*),$(TOP_STREAM_FILES))
@@ -134,6 +135,20 @@ build/%/6_final.gds: build/%/gds.hash
 	@python3 flow/stream_gds.py build/$*/6_final.def $@ --top $* --picture build/$*/6_final.png \
 	  $(if $(filter fqu_top,$*),$(TOP_STREAM_ARGS)) > build/$*/6_final_gds.log 2>&1 \
 	  || { tail -n 30 build/$*/6_final_gds.log; exit 1; }
+
+# TILE ECO
+# The tile's last setup misses after routing are fixed on the routed
+# database by a change of flavour, which keeps every wire.
+$(TILE)/8_eco.hash: $(TILE)/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE)/6_final.spef $(call late_stage_inputs,fqu_tile,8_eco) flow/slvt_swap.tcl
+
+$(TILE)/8_eco.odb: $(TILE)/8_eco.hash
+	$(call openroad_stage,fqu_tile,8_eco,$(TILE)/6_final.odb)
+
+$(TILE)/8_eco.gds: $(TILE)/8_eco.odb
+	@echo "fqu_tile eco gds"
+	@python3 flow/stream_gds.py $(TILE)/8_eco.def $@ --top fqu_tile --picture $(TILE)/8_eco.png \
+	  > $(TILE)/8_eco_gds.log 2>&1 || { tail -n 30 $(TILE)/8_eco_gds.log; exit 1; }
 
 # TILE VIEWS
 # Each Liberty view comes from a session with its corner alone loaded.

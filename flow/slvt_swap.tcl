@@ -9,7 +9,7 @@ set slvt_cells 0
 set slvt_used 0
 foreach inst [$slvt_block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   incr slvt_cells
@@ -49,9 +49,15 @@ for {set round 0} {$round < 20 && $slvt_used < $slvt_limit} {incr round} {
   if {$round_swapped == 0} {
     break
   }
-  estimate_parasitics -placement
+  if {![info exists slvt_routed] || !$slvt_routed} {
+    estimate_parasitics -placement
+  }
 }
 puts "slvt swap: $slvt_swapped cells to SLVT, [format %.1f [expr {100.0 * $slvt_used / $slvt_cells}]] % of $slvt_cells cells (cap [expr {int(100 * $slvt_cap)}] %)"
 
 # LEAKAGE RECOVERY
-repair_timing -recover_power 100
+# On a routed database only flavours may change, because a resized cell
+# would break its wires, so an ECO sets slvt_recover to 0.
+if {![info exists slvt_recover] || $slvt_recover} {
+  repair_timing -recover_power 100
+}

@@ -3,8 +3,8 @@ design = "designs/fqu_tile.json"
 
 [files]
 synth = "build/fqu_tile/1_synth.v"
-odb = "build/fqu_tile/6_final.odb"
-gds = "build/fqu_tile/6_final.gds"
+odb = "build/fqu_tile/8_eco.odb"
+gds = "build/fqu_tile/8_eco.gds"
 
 [[timing.port]]
 name = "*"

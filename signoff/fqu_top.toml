@@ -49,7 +49,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fqu_tile"
 lef = "build/fqu_tile/views/fqu_tile.lef"
-gds = "build/fqu_tile/6_final.gds"
+gds = "build/fqu_tile/8_eco.gds"
 lib = { slow = "build/fqu_tile/views/fqu_tile_ss.lib", typical = "build/fqu_tile/views/fqu_tile_tt.lib", fast = "build/fqu_tile/views/fqu_tile_ff.lib" }
 
 [[inserted]]
