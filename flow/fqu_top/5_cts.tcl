@@ -1,0 +1,99 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_IN)
+read_timing_views {ss ff}
+read_sdc $constraints_dir/func.sdc
+read_sdc $constraints_dir/scan.sdc
+source $rc_script
+
+# The platform estimates clock wires at 51 ohm/um, close to M2. The trunk
+# runs on M5 to M7, and M5 has 19.
+set_wire_rc -clock -layer M5
+
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# MACRO CLOCK PINS
+# The tree builder puts every macro on one branch ahead of the registers:
+# the SRAMs would then lead the band's registers by about a tile's
+# insertion delay, and their read data would break hold at SS, while its
+# delay buffers behind the tiles' branch would leave the clock gates far
+# ahead of the registers that drive their enables. The tiles and the SRAMs
+# therefore stay off the tree while the band's trees are built, and join
+# them afterwards.
+set block [ord::get_db_block]
+set sram_clock_pins [dict create]
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$master in $sram_macros && $pin in {clk wclk rclk}} {
+      dict lappend sram_clock_pins $inst $iterm
+      $iterm disconnect
+    } elseif {$master eq "fqu_tile" && $pin eq "clk"} {
+      lappend tile_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# BAND CLOCK TREES
+set gate_fanout 24
+source flow/fqu_top/cts_gate_split.tcl
+
+# apb_clk gets its own small tree. The gates form clusters of at most 8
+# within 25 um, which spread their arrivals over 55 ps at SS where the
+# builder's default of 4 within 50 um spread them over 70. Dummy loads are
+# left out, because the builder picks them from every loaded corner and
+# stops on a fast-corner cell that has no master.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+  -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+source flow/fqu_top/cts_skew_trim.tcl
+
+# TILE BRANCH
+source flow/fqu_top/cts_tile_branch.tcl
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $constraints_dir/func.sdc
+read_sdc $constraints_dir/scan.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# Each SRAM gets a buffer beside its clock pins, fed from the register tree
+# where the clock arrives about 40 ps at FF ahead of the band's registers.
+# The lead saves hold buffers on the SRAMs' inputs, which need 50 ps of
+# hold. It must stay well below a tile's insertion delay, or the SRAMs'
+# read data break hold at the capturing registers.
+set sram_lead 40.0
+set tap_reach 60.0
+source flow/fqu_top/cts_sram_lead.tcl
+
+# REPAIR
+# Both corners are repaired, setup at SS and hold at FF above all. The
+# hold margin of 8 ps covers what the extracted wires took from the
+# estimate in the tile's trial run.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $::env(FLOW_OUT)
+
+set stage_lines [lmap {chain length} $chain_lengths {format "scan chain %d       %d flops" $chain $length}]
+lappend stage_lines {*}[clock_report]
+source flow/stage_report.tcl
