@@ -178,15 +178,14 @@ check-top: $(TOP)/4_place.odb
 	$(call floorplan_check,fqu_top,$<)
 
 # SIGN-OFF
-# Both levels are judged even when the first fails. The project's own
-# checks go in SIGNOFF_CHECKS, each a command that fails on a miss.
-SIGNOFF_CHECKS =
-
+# Both levels are judged even when the first fails, and the project's own
+# checks and the floorplan checks run after them.
 signoff: tile top
 	@status=0; \
 	signoff run signoff/fqu_tile.toml --out build/signoff/fqu_tile || status=1; \
 	signoff run signoff/fqu_top.toml --out build/signoff/fqu_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $$check || status=1; done; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-tile check-top || status=1; \
 	exit $$status
 
 clean:
@@ -204,7 +203,7 @@ FORCE:
 STA ?= sta
 OWN_CHECKS_THREADS ?= 2
 OWN_TOP_NETLIST ?= $(TOP)/6_final.v
-OWN_TILE_NETLIST ?= $(TILE)/6_final.v
+OWN_TILE_NETLIST ?= $(TILE)/8_eco.v
 
 flat-timing:
 	@mkdir -p build/own_checks/flat
