@@ -82,10 +82,22 @@ macros.
      - 0 router, 0 judged by the deck
      - 7398
 
+   * - ``tile-eco``
+     - f87bc7a
+     - fqu_tile
+     - ECO on the routed tile, full sign-off run (OPEN: port buffers)
+     - +28.6
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 7398
+
 Records
 -------
 
 - ``tile-synthesis.rst``: the ABC script and the register file size (ENTRIES).
 - ``trial-placement.rst``: both levels placed at full size on their floorplans.
 - ``top-placement.rst``: the band height and the placer's routability mode at the top.
-- ``tile-first-signoff.rst``: the tile routed to GDS and its first full sign-off run.
+- ``tile-first-signoff.rst``: the tile routed to GDS and its first and second full sign-off runs.
+- ``tile-eco.rst``: the SLVT ECO on the routed tile and its third sign-off run.

@@ -10,10 +10,10 @@ SRAM macros, placed 96 times on the chip.
 
 ![Placed top level](runs/fqu_top_place.png)
 
-The design is not signed off. The tile has been routed to GDS and has had
-two full sign-off runs. The second failed only on setup slack (-1.1 ps on
-two endpoints), two unbuffered input ports and the missing record of its
-figures (the open items are in `signoff/pending`). The top is placed; its clock tree, routing, GDS and
+The design is not signed off. The tile has been routed to GDS, fixed by a
+scripted ECO on the routed database and signed off three times; the last
+run passed every check but one, two input ports without a buffer (the open
+items are in `signoff/pending`). The top is placed; its clock tree, routing, GDS and
 sign-off run are still open.
 
 ## Targets and results
@@ -28,12 +28,13 @@ sign-off run are still open.
 | Top's own cells | about 18,000 (36,000 locked) | 34,173 at synthesis | `trial-placement` |
 | Tile outline | 1:2, 56% at the floorplan | 79.4 x 158.8 um, 55.8% | `trial-placement` |
 | Top die | about 275 x 325 um | 346.1 x 398.0 um | `trial-placement` |
-| Tile setup at SS, routed | WNS >= 0 | -1.1 ps (2 endpoints) | `tile-first-signoff`, 2867ab1 |
-| Tile hold at FF, routed | WNS >= 0 | +3.7 ps | `tile-first-signoff`, 2867ab1 |
+| Tile setup at SS, routed | WNS >= 0 | +28.6 ps | `tile-eco`, f87bc7a |
+| Tile hold at FF, routed | WNS >= 0 | +3.7 ps | `tile-eco`, f87bc7a |
 | Top hold at SS and FF | no violation | not run | |
-| SLVT share | at most 28% per level | 0% (LVT only) | floorplan check |
+| SLVT share | at most 28% per level | tile 39 cells (0.1%), top 0% | `tile-eco` |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top not run | `tile-first-signoff` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL, top not run | `tile-first-signoff` |
+| Tile power, workload | none set | 5.55 mW | `tile-eco` |
+| Sign-off | SIGNOFF PASS at both levels | tile OPEN (port buffers), top not run | `tile-eco` |
 
 ## Layout of the repository
 
