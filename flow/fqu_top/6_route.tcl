@@ -1,0 +1,68 @@
+source flow/common.tcl
+
+read_db $::env(FLOW_IN)
+read_timing_views {ss ff}
+set ::clock_tree_built 1
+read_sdc $constraints_dir/func.sdc
+read_sdc $constraints_dir/scan.sdc
+source $rc_script
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+
+# Signals route up to M7, over the tiles on M6 and M7. M8 and M9 carry
+# the power mesh alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, and the congestion report holds the map.
+set stage_base [file rootname $::env(FLOW_OUT)]
+pin_access
+tee -variable route_log {global_route -congestion_iterations 50 -congestion_report_file ${stage_base}_congestion.rpt -verbose}
+
+# REPAIR ON ROUTES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage_base}_congestion_design.rpt
+
+# The margins are those of the clock tree stage, with 5 ps of setup margin
+# against the extracted wires.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${stage_base}_congestion_timing.rpt
+
+# A run that misses setup by more than 5% of the period stops before
+# detailed routing, which would not recover it.
+estimate_parasitics -global_routing
+set setup_slack [worst_slack -max -scene ss]
+if {$setup_slack < -47} {
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded
+  error [format "route: setup WNS %.1f ps at SS after global routing" $setup_slack]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc ${stage_base}_drc.rpt -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+
+write_db $::env(FLOW_OUT)
+
+# REPORT
+set overflow unknown
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+set stage_lines [list \
+  "routing overflow   $overflow" \
+  "router DRC         $drc_count"]
+estimate_parasitics -global_routing
+source flow/fqu_top/cts_report.tcl
+lappend stage_lines {*}[clock_report]
+source flow/stage_report.tcl
