@@ -63,8 +63,10 @@ off.
 
 | Command | Does |
 |---|---|
-| `make tile` | tile synthesis, floorplan, power grid, placement and views |
-| `make top` | top synthesis through placement, after the tile's views |
+| `make tile` | the tile from synthesis through routing, the ECO, GDS and views |
+| `make top` | the top from synthesis to GDS, after the tile's views |
+| `make signoff` | both levels, `signoff run` on each, the own checks and the floorplan checks |
+| `make own-checks` | flat timing, four-state reset simulation and scan shift on the final netlists |
 | `make check-tile`, `make check-top` | floorplan and target check on a placed database |
 | `tb/run_bench.sh` | all runs of the top-level bench in Verilator |
 | `python3 model/test_model.py` | model self-test |
