@@ -93,6 +93,17 @@ macros.
      - 0
      - 7398
 
+   * - ``top-clock-tree``
+     - 4047bfd
+     - fqu_top
+     - clock tree
+     - -53.1
+     - -1388.6
+     - -2.9 (FF)
+     - not run
+     - not run
+     - 7576
+
 Records
 -------
 
@@ -101,3 +112,4 @@ Records
 - ``top-placement.rst``: the band height and the placer's routability mode at the top.
 - ``tile-first-signoff.rst``: the tile routed to GDS and its first and second full sign-off runs.
 - ``tile-eco.rst``: the SLVT ECO on the routed tile and its third sign-off run.
+- ``top-clock-tree.rst``: the top's clock trees and the SRAM clock lead.
