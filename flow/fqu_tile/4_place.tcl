@@ -23,6 +23,12 @@ global_placement -skip_io -density $density
 source flow/fqu_tile/pins.tcl
 global_placement -timing_driven -routability_driven -density $density
 
+# PORT BUFFERS
+# Every signal port gets a buffer beside its pin, so that the driver or the
+# load outside sees one known cell. Two inputs of the routed tile reached
+# logic directly, which sign-off's electrical check refused.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

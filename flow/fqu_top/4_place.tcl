@@ -21,6 +21,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.60
 global_placement -timing_driven -density $density
 
+# PORT BUFFERS
+# Every signal port gets a buffer beside its pin, so that the driver or the
+# load outside sees one known cell. Two inputs of the routed tile reached
+# logic directly, which sign-off's electrical check refused.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
