@@ -14,9 +14,6 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# SCAN CHAINS
-source flow/scan_stitch.tcl
-
 # MACRO CLOCK PINS
 # The tree builder puts every macro on one branch ahead of the registers:
 # the SRAMs would then lead the band's registers by about a tile's
@@ -45,6 +42,11 @@ foreach inst [$block getInsts] {
 # BAND CLOCK TREES
 set gate_fanout 24
 source flow/fqu_top/cts_gate_split.tcl
+
+# SCAN CHAINS
+# Stitched after the gate split, so that each copy's registers follow one
+# another in a chain.
+source flow/scan_stitch.tcl
 
 # apb_clk gets its own small tree. The gates form clusters of at most 8
 # within 25 um, which spread their arrivals over 55 ps at SS where the
