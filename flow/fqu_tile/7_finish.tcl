@@ -28,6 +28,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   $net rename [regsub {^([^\[]+)} [$bterm getName] {\1_port}]
 }
 
+# A net that bears an instance's name meets the same trouble: the timer
+# reads its inner nodes as pins of that instance (STA-1652). The top's
+# first routed layout lost two clock nets' parasitics so, which read its
+# band's registers' clock 58 ps early at SS.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # FINAL DATABASE, DEF AND NETLIST
 # They are written before extraction, which drops the router's patches.
 set final_base [file rootname $::env(FLOW_OUT)]

@@ -84,7 +84,7 @@ proc add_delays {side count} {
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -net [[[lindex $heads 0] getNet] getName] \
       -load_pins [get_pins [lmap head $heads {$head getName}]] -location [list $root_x $root_y] \
-      -buffer_name clock_delay_$side -net_name clock_delay_$side
+      -buffer_name clock_delay_$side -net_name clock_delay_${side}_net
     incr delay_count
   }
 }
