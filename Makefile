@@ -151,15 +151,16 @@ $(TILE)/8_eco.gds: $(TILE)/8_eco.odb
 	  > $(TILE)/8_eco_gds.log 2>&1 || { tail -n 30 $(TILE)/8_eco_gds.log; exit 1; }
 
 # TILE VIEWS
-# Each Liberty view comes from a session with its corner alone loaded.
-$(TILE)/views.hash: $(TILE)/6_final.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(TILE)/6_final.spef flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
+# Each Liberty view comes from a session with its corner alone loaded, on
+# the database after the ECO, which the top's layout takes.
+$(TILE)/views.hash: $(TILE)/8_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE)/8_eco.spef flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
 
 $(VIEWS) &: $(TILE)/views.hash
 	@mkdir -p $(TILE)/views
 	@for corner in ss tt ff; do \
 	  echo "fqu_tile views $$corner"; \
-	  FLOW_LEVEL=fqu_tile FLOW_IN=$(TILE)/6_final.odb FLOW_OUT=$(TILE)/views FLOW_CORNER=$$corner \
+	  FLOW_LEVEL=fqu_tile FLOW_IN=$(TILE)/8_eco.odb FLOW_OUT=$(TILE)/views FLOW_CORNER=$$corner \
 	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(TILE)/views_$$corner.log 2>&1 || { tail -n 30 $(TILE)/views_$$corner.log; exit 1; }; \
 	done

@@ -27,6 +27,10 @@ set eco_base [file rootname $::env(FLOW_OUT)]
 write_db $::env(FLOW_OUT)
 write_def $eco_base.def
 
+# The change of flavour keeps every wire, so the finish stage's parasitics
+# stand for the ECO database too, under its name for the views.
+file copy -force $final_base.spef $eco_base.spef
+
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
