@@ -46,13 +46,18 @@ module fqu_ingest (
   assign accept = req_valid && req_ready;
   assign req_ready = ready && rst_n;
 
+  // The entry at the write pointer is free whenever req_ready is high, so it
+  // takes req_data in every such cycle; only an accepted beat moves the
+  // pointer and the count. The gates' enables then come from registers
+  // alone: enabled by req_valid, they missed setup at SS by 42 to 71 ps in
+  // the top's first layouts, since a gate is clocked ahead of its registers.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic [511:0] data;
     logic [3:0]   mask;
 
     fqu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && entry_write_pointer == 1'(e)),
+      .enable      (req_ready && entry_write_pointer == 1'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );
