@@ -1,4 +1,7 @@
+# Thread counts are fixed, so that a stage repeats exactly. The top's
+# detailed routing is the longest step, and takes twelve.
 FLOW_THREADS ?= 8
+TOP_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -25,11 +28,13 @@ constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
 late_stage_inputs = $(call stage_inputs,$(1),$(2)) $(LATE_SCRIPTS) $(wildcard flow/$(1)/cts_*)
 
+threads = $(if $(filter fqu_top,$(1)),$(TOP_THREADS),$(FLOW_THREADS))
+
 # One OpenROAD stage: level, stage, input file.
 define openroad_stage
 	@echo "$(1) $(2)"
-	@FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$@ FLOW_THREADS=$(FLOW_THREADS) \
-	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/$(1)/$(2).tcl \
+	@FLOW_LEVEL=$(1) FLOW_IN=$(3) FLOW_OUT=$@ FLOW_THREADS=$(call threads,$(1)) \
+	  $(OPENROAD) -no_init -threads $(call threads,$(1)) -exit flow/$(1)/$(2).tcl \
 	  > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 endef
 

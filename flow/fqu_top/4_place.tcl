@@ -27,18 +27,18 @@ global_placement -timing_driven -density $density
 # logic directly, which sign-off's electrical check refused.
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
-# The port buffers and the ports' own nets stay untouched by repair. In the
-# top's first routed layout, repair had taken out or bypassed the buffers of
-# 84 ports after the clock tree, and hold buffers sat on the ports' nets.
+# The ports' own nets stay untouched by repair, which keeps each port
+# buffer in place while repair may still size it and buffer its far side.
+# In the top's first routed layout, repair had taken out or bypassed the
+# buffers of 84 ports after the clock tree, and hold buffers sat on the
+# ports' nets. The scan ports follow once the chains are stitched.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_clk}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_clk}
+      || [string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
     continue
   }
   $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
 }
 
 # REPAIR

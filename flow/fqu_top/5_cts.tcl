@@ -48,6 +48,36 @@ source flow/fqu_top/cts_gate_split.tcl
 # another in a chain.
 source flow/scan_stitch.tcl
 
+# The top's own chains start at scan inputs that the netlist leaves unread,
+# so their ports had no buffer at placement. Each gets one beside its pin.
+# Then every scan port's net stays out of repair, as the other ports' nets
+# do from placement on.
+set db [ord::get_db]
+foreach chain [dict keys $chain_lengths] {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set port_buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] scan_in_buffer_$chain]
+  set buffered_net [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm Y] connect $buffered_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $port_buffer setPlacementStatus PLACED
+}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # apb_clk gets its own small tree. The gates form clusters of at most 8
 # within 25 um, which spread their arrivals over 55 ps at SS where the
 # builder's default of 4 within 50 um spread them over 70. Dummy loads are
