@@ -569,3 +569,12 @@ partial-product bits over the four scaled derivatives, the centre and the
 half step. The merge is most of the top: 6,080 slot flip-flops and the mask
 OR. With eight tiles the macro holds about 390,000 cells. The figures come
 from the runs ``tile-synthesis`` and ``trial-placement``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f79569a, the RTL of the routed top of run
+``top-route``. From here an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The first such reason is
+known: the top's sign-off run misses output setup at SS by 82.9 ps from the
+response egress's read pointer through its multiplexer to ``resp_data``.

@@ -104,6 +104,39 @@ macros.
      - not run
      - 7576
 
+   * - ``tile-reroute``
+     - f938e4f
+     - fqu_tile
+     - rerouted with port buffers, GDS, full sign-off run (PASS)
+     - +14.6
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 7115
+
+   * - ``top-route``, first routed top
+     - e3ab8fb
+     - fqu_top
+     - GDS, full sign-off run (FAIL)
+     - -86.6 (two clock nets unannotated)
+     - n/a
+     - -30.9 (FF)
+     - 0
+     - 0 router
+     - 7795
+
+   * - ``top-route``
+     - 5dbd462
+     - fqu_top
+     - GDS, full sign-off run (FAIL)
+     - -62.0 flow, -82.9 sign-off (output)
+     - -1489.7
+     - -10.2 (FF)
+     - 0
+     - 0 router
+     - 7278
+
 Records
 -------
 
@@ -113,3 +146,5 @@ Records
 - ``tile-first-signoff.rst``: the tile routed to GDS and its first and second full sign-off runs.
 - ``tile-eco.rst``: the SLVT ECO on the routed tile and its third sign-off run.
 - ``top-clock-tree.rst``: the top's clock trees and the SRAM clock lead.
+- ``tile-reroute.rst``: the tile rerouted with port buffers, and its passing sign-off run.
+- ``top-route.rst``: both routed tops and their full sign-off runs.

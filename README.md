@@ -8,13 +8,17 @@ mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
 as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
 SRAM macros, placed 96 times on the chip.
 
-![Placed top level](runs/fqu_top_place.png)
+![Routed top level](runs/fqu_top_route.png)
 
-The design is not signed off. The tile has been routed to GDS, fixed by a
-scripted ECO on the routed database and signed off three times; the last
-run passed every check but one, two input ports without a buffer (the open
-items are in `signoff/pending`). The top is placed; its clock tree, routing, GDS and
-sign-off run are still open.
+The design is not signed off. The tile has SIGNOFF PASS (run
+`tile-reroute`). The top has been routed to GDS twice and judged by full
+sign-off runs in both modes; it fails on slew at its request ports, on
+setup and hold, on clock-pin slew and on two listed structure and crossing
+items (run `top-route`). The open items are in `signoff/pending`.
+
+RTL freeze: declared at commit f79569a, the RTL of the routed top of run
+`top-route`. From here an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -28,13 +32,15 @@ sign-off run are still open.
 | Top's own cells | about 18,000 (36,000 locked) | 34,173 at synthesis | `trial-placement` |
 | Tile outline | 1:2, 56% at the floorplan | 79.4 x 158.8 um, 55.8% | `trial-placement` |
 | Top die | about 275 x 325 um | 346.1 x 398.0 um | `trial-placement` |
-| Tile setup at SS, routed | WNS >= 0 | +28.6 ps | `tile-eco`, f87bc7a |
-| Tile hold at FF, routed | WNS >= 0 | +3.7 ps | `tile-eco`, f87bc7a |
-| Top hold at SS and FF | no violation | not run | |
-| SLVT share | at most 28% per level | tile 39 cells (0.1%), top 0% | `tile-eco` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top not run | `tile-first-signoff` |
-| Tile power, workload | none set | 5.55 mW | `tile-eco` |
-| Sign-off | SIGNOFF PASS at both levels | tile OPEN (port buffers), top not run | `tile-eco` |
+| Tile setup at SS, routed | WNS >= 0 | +14.6 ps | `tile-reroute`, f938e4f |
+| Tile hold at FF, routed | WNS >= 0 | +4.8 ps | `tile-reroute`, f938e4f |
+| Top setup at SS, routed | WNS >= 0 | -47.8 ps (registers), -82.9 ps (outputs), sign-off | `top-route`, 5dbd462 |
+| Top hold at SS and FF | no violation | -12.4 ps SS, -10.2 ps FF, sign-off | `top-route`, 5dbd462 |
+| Top routing | no overflow, no router violation | 0 and 0 | `top-route`, 5dbd462 |
+| SLVT share | at most 28% per level | tile 0%, top 0% | `tile-reroute`, `top-route` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top passes (sign-off) | `tile-first-signoff`, `top-route` |
+| Tile power, workload | none set | 5.50 mW | `tile-reroute` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top FAIL | `tile-reroute`, `top-route` |
 
 ## Layout of the repository
 
@@ -64,7 +70,7 @@ off.
 | Command | Does |
 |---|---|
 | `make tile` | the tile from synthesis through routing, the ECO, GDS and views |
-| `make top` | the top from synthesis to GDS, after the tile's views |
+| `make top` | the top from synthesis to GDS, after the tile's views (12 threads; about 3.5 hours) |
 | `make signoff` | both levels, `signoff run` on each, the own checks and the floorplan checks |
 | `make own-checks` | flat timing, four-state reset simulation and scan shift on the final netlists |
 | `make check-tile`, `make check-top` | floorplan and target check on a placed database |
