@@ -96,8 +96,36 @@ module fqu_resp_buffer (
   end
 
   assign resp_valid = egress_valid && rst_n;
-  assign resp_data = egress_data[egress_read_pointer];
   assign pop = resp_valid && resp_ready;
+
+  // HEAD REGISTER
+  // resp_data leaves from a register that holds the entry under the read
+  // pointer, so that no multiplexer lies between the egress and the pins.
+  // It loads the entry that the pointer will name after this edge, taking
+  // the returning read data where that entry is written at the same edge.
+  // It holds otherwise, since the entry under the pointer is then unchanged.
+  logic [1:0]   egress_next_pointer;
+  logic         head_load;
+  logic         head_from_read;
+  logic         head_clock;
+  logic [127:0] head_data;
+
+  assign egress_next_pointer = egress_read_pointer + 2'd1;
+  assign head_load = pop || (read_returning && egress_write_pointer == egress_read_pointer);
+  assign head_from_read = !pop || (read_returning && egress_write_pointer == egress_next_pointer);
+
+  fqu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= head_from_read ? read_data : egress_data[egress_next_pointer];
+  end
+
+  assign resp_data = head_data;
   assign egress_count_next = egress_count + 3'(read_returning) - 3'(pop);
 
   always_ff @(posedge clk) begin
