@@ -339,7 +339,10 @@ The response buffer writes one record per cycle into two ``fakeregfile``
 macros (record bits [63:0] and [127:64]) and reads one per cycle into the
 egress FIFO of four records. ``resp_ready`` is registered before it reaches
 the read control, and the four records cover that cycle and the macro's read
-latency.
+latency. ``resp_data`` leaves from a head register that holds the record under
+the egress read pointer, loaded behind its own clock gate as the pointer moves
+or as a record returns into the empty egress, so that no multiplexer lies
+between the egress and the pins.
 
 Tile
 ~~~~
@@ -578,3 +581,5 @@ The RTL is frozen at commit f79569a, the RTL of the routed top of run
 review or a failing test, named in its commit. The first such reason is
 known: the top's sign-off run misses output setup at SS by 82.9 ps from the
 response egress's read pointer through its multiplexer to ``resp_data``.
+Commit 17ff9c3 answers it with the head register described under the response
+buffer above.
