@@ -173,14 +173,19 @@ module fqu_merge (
     return node[0];
   endfunction
 
+  // The trees leave out this cycle's results. A store that takes one waits
+  // a cycle anyway, and its leader key is chosen again then, so the tiles'
+  // return handshake stays out of the loop.
   for (genvar s = 0; s < 2; s++) begin : g_tree
     logic [31:0][29:0] store_key;
+    logic [31:0]       candidates;
 
     for (genvar i = 0; i < 32; i++) begin : g_slot
       assign store_key[i] = slot[s][i][93:64];
     end
 
-    assign lowest_key[s] = lowest_pending_key(pending_next[s], store_key);
+    assign candidates = emit && merge_store == 1'(s) ? pending[s] & ~match : pending[s];
+    assign lowest_key[s] = lowest_pending_key(candidates, store_key);
   end
 
   always_ff @(posedge clk) begin
