@@ -58,10 +58,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top's chains are swapped in and stitched after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every APB register is a 32-bit word and fqu_apb decodes only apb_paddr[7:2], so the byte offset bits are never read"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
 reason = "asynchronous reset pins, each into the two-stage synchronizer of its own domain"
 
 [[crossing]]
@@ -73,12 +77,6 @@ reason = "the APB request and the table's acknowledge of the four-phase handshak
 scheme = "qualified"
 from = ["apb_request_write", "apb_request_index", "apb_request_data", "table_response_data"]
 reason = "held stable from before the request or the acknowledge rises until the other side has seen it through its synchronizer; the table loads them only in the cycle the synchronized request rises, and apb_prdata only when the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n", "apb_request", "table_acknowledge", "core_reset_n", "apb_request_write", "apb_request_index", "apb_request_data", "table_response_data"]
-modes = ["shift"]
-reason = "in shift mode scan_en selects SI on every flip-flop and the chains keep to one clock each, so the functional crossings carry no data"
 
 [[coverage.exclude]]
 module = "fqu_ctx_rf"
