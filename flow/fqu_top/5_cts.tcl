@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 
 # BAND CLOCK TREES
 set gate_fanout 24
+set gate_span 40.0
 source flow/fqu_top/cts_gate_split.tcl
 
 # SCAN CHAINS
@@ -88,6 +89,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
   -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+set gate_slew_bound 65.0
+source flow/fqu_top/cts_gate_size.tcl
 source flow/fqu_top/cts_skew_trim.tcl
 
 # TILE BRANCH

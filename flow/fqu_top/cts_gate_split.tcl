@@ -2,19 +2,21 @@
 # A gate that clocks hundreds of registers gets a subtree of three levels
 # below it, so it is clocked up to 200 ps at SS before its own registers,
 # and its enable loses that much of the cycle. Each such gate is split into
-# copies of at most gate_fanout registers, cut by location, so that every
-# copy sits among its registers one buffer level above them.
+# copies of at most gate_fanout registers within gate_span of half
+# perimeter, cut by location, so that every copy sits among its registers
+# one buffer level above them. The span bound came after the merge slots'
+# copies, whose registers spread widely, broke the clock slew limit.
 set block [ord::get_db_block]
 
 proc split_by_location {sinks} {
-  global gate_fanout
-  if {[llength $sinks] <= $gate_fanout} {
-    return [list $sinks]
-  }
+  global gate_fanout gate_span
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $gate_fanout && ($width + $height < [ord::microns_to_dbu $gate_span] || [llength $sinks] == 1)} {
+    return [list $sinks]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
@@ -35,13 +37,14 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] <= $gate_fanout} {
+  set groups [split_by_location $sinks]
+  if {[llength $groups] == 1} {
     continue
   }
   incr gates_split
 
   set copy 0
-  foreach group [split_by_location $sinks] {
+  foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
     if {$copy == 0} {
@@ -67,4 +70,4 @@ foreach gate [$block getInsts] {
     incr copy
   }
 }
-puts "clock gate split: $gates_split gates over $gate_fanout registers, $gate_copies copies added"
+puts "clock gate split: $gates_split gates over $gate_fanout registers or $gate_span um, $gate_copies copies added"

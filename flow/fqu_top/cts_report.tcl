@@ -55,6 +55,21 @@ proc worst_hold {corner direction cells} {
   return $worst
 }
 
+# Registers on the sampler's port paths, whose clock must stay within 5%
+# of the period of the registers' mean.
+proc port_register_pins {} {
+  set inputs [get_ports {req_valid req_data* req_lane_mask* req_tex* req_gran* resp_ready}]
+  set outputs [get_ports {req_ready resp_valid resp_data*}]
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {[string match *DFF* $master] || [string match SDF* $master]} {
+      lappend pins [get_full_name $cell]/CLK
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # The tiles' clock pins against the band's registers, the SRAMs' clock lead
 # over the band's registers, and the hold slack on both sides of the SRAMs:
 # into their inputs, which the lead helps, and from their read data, which
@@ -88,6 +103,14 @@ proc clock_report {} {
       }
     }
   }
+  set port_pins [port_register_pins]
+  foreach corner {ss ff} {
+    set register_mean [mean_clock_arrival clk $corner]
+    set offsets [lmap pin $port_pins {expr {[clock_arrival $pin $corner] - $register_mean}}]
+    lappend lines [format "port registers (%s)  %d, %+.1f to %+.1f ps from the mean" $corner [llength $port_pins] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+
   set sram_cells [get_cells [lmap inst $srams {$inst getName}]]
   foreach corner {ss ff} {
     lappend lines [format "sram input hold (%s)  %s ps" $corner [worst_hold $corner -to $sram_cells]]
