@@ -14,13 +14,6 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# GLOBAL PLACEMENT
-# Tiles and SRAMs stay where the floorplan put them, and so do the pins.
-# The routability mode is left off, because the band routes without
-# overflow and the mode doubles the run time.
-set density 0.60
-global_placement -timing_driven -density $density
-
 # PORT BUFFERS
 # Every signal port gets a buffer beside its pin, so that the driver or the
 # load outside sees one known cell. Two inputs of the routed tile reached
@@ -43,8 +36,8 @@ proc port_buffer {bterm} {
   return ""
 }
 
-# buffer_ports passes over the sampler's inputs, which feed the ingest
-# registers directly, so every signal port still without a buffer gets one.
+# Any signal input that buffer_ports leaves without a buffer of its own
+# gets one here.
 set block [ord::get_db_block]
 set late_buffers 0
 foreach bterm [$block getBTerms] {
@@ -174,6 +167,35 @@ dict for {index ports} $channel_ports {
   }
 }
 puts "port buffers: $channel_buffers at channel feet with $channel_repeaters repeaters, $west_buffers on the west edge"
+
+# GLOBAL PLACEMENT
+# Tiles and SRAMs stay where the floorplan put them, and so do the pins.
+# The port buffers and repeaters are held in place, so that the placer
+# draws the logic behind them towards the channels. Placed after global
+# placement, they had left the QN inverters of resp_data by the pins, and
+# the paths ran down the channel and back, 132 ps short at SS.
+# The routability mode is left off, because the band routes without
+# overflow and the mode doubles the run time.
+set port_cells {}
+foreach inst [$block getInsts] {
+  if {[string match port_repeater_* [$inst getName]]} {
+    lappend port_cells $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  set buffer [port_buffer $bterm]
+  if {$buffer ne ""} {
+    lappend port_cells $buffer
+  }
+}
+foreach inst $port_cells {
+  $inst setPlacementStatus FIRM
+}
+set density 0.60
+global_placement -timing_driven -density $density
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # The ports' own nets stay untouched by repair, which keeps each port
 # buffer in place while repair may still size it and buffer its far side.
