@@ -1,7 +1,7 @@
 # Thread counts are fixed, so that a stage repeats exactly. The top's
-# detailed routing is the longest step, and takes twelve.
+# detailed routing is the longest step, and takes fourteen.
 FLOW_THREADS ?= 8
-TOP_THREADS ?= 12
+TOP_THREADS ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -83,11 +83,13 @@ foreach bterm [$block getBTerms] {
 # within 25 um, which spread their arrivals over 55 ps at SS where the
 # builder's default of 4 within 50 um spread them over 70. Dummy loads are
 # left out, because the builder picks them from every loaded corner and
-# stops on a fast-corner cell that has no master.
+# stops on a fast-corner cell that has no master. The subtrees' root nets
+# keep the default rule: with double spacing on the roots under some 1,360
+# gate copies, global routing of the merge did not converge in 30 rounds.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 set gate_slew_bound 65.0
 source flow/fqu_top/cts_gate_size.tcl

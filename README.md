@@ -70,7 +70,7 @@ off.
 | Command | Does |
 |---|---|
 | `make tile` | the tile from synthesis through routing, the ECO, GDS and views |
-| `make top` | the top from synthesis to GDS, after the tile's views (12 threads; about 3.5 hours) |
+| `make top` | the top from synthesis to GDS, after the tile's views (14 threads; about 3.5 hours) |
 | `make signoff` | both levels, `signoff run` on each, the own checks and the floorplan checks |
 | `make own-checks` | flat timing, four-state reset simulation and scan shift on the final netlists |
 | `make check-tile`, `make check-top` | floorplan and target check on a placed database |
