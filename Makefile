@@ -42,12 +42,12 @@ endef
 .SECONDARY:
 .PHONY: all tile top check-tile check-top signoff clean FORCE
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile route-tile finish-tile eco-tile views-tile
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top eco-top
 
 all: tile top
 
 tile: finish-tile eco-tile views-tile
-top: finish-top
+top: finish-top eco-top
 
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
@@ -66,6 +66,7 @@ place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 finish-top: $(TOP)/6_final.gds
+eco-top: $(TOP)/8_eco.gds
 
 # SYNTHESIS
 build/%/1_synth.hash: FORCE
@@ -155,6 +156,20 @@ $(TILE)/8_eco.gds: $(TILE)/8_eco.odb
 	@python3 flow/stream_gds.py $(TILE)/8_eco.def $@ --top fqu_tile --picture $(TILE)/8_eco.png \
 	  > $(TILE)/8_eco_gds.log 2>&1 || { tail -n 30 $(TILE)/8_eco_gds.log; exit 1; }
 
+# TOP ECO
+# Slew, hold and setup repair on the extracted wires, with the changed nets
+# routed again.
+$(TOP)/8_eco.hash: $(TOP)/6_final.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(TOP)/6_final.spef $(call late_stage_inputs,fqu_top,8_eco) flow/slvt_swap.tcl
+
+$(TOP)/8_eco.odb: $(TOP)/8_eco.hash
+	$(call openroad_stage,fqu_top,8_eco,$(TOP)/6_final.odb)
+
+$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(TOP)/6_final.gds
+	@echo "fqu_top eco gds"
+	@python3 flow/stream_gds.py $(TOP)/8_eco.def $@ --top fqu_top --picture $(TOP)/8_eco.png $(TOP_STREAM_ARGS) \
+	  > $(TOP)/8_eco_gds.log 2>&1 || { tail -n 30 $(TOP)/8_eco_gds.log; exit 1; }
+
 # TILE VIEWS
 # Each Liberty view comes from a session with its corner alone loaded, on
 # the database after the ECO, which the top's layout takes.
@@ -208,7 +223,7 @@ FORCE:
 
 STA ?= sta
 OWN_CHECKS_THREADS ?= 2
-OWN_TOP_NETLIST ?= $(TOP)/6_final.v
+OWN_TOP_NETLIST ?= $(TOP)/8_eco.v
 OWN_TILE_NETLIST ?= $(TILE)/8_eco.v
 
 flat-timing:

@@ -2,8 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_netlist=${1:-build/fqu_top/6_final.v}
-tile_netlist=${2:-build/fqu_tile/6_final.v}
+top_netlist=${1:-build/fqu_top/8_eco.v}
+tile_netlist=${2:-build/fqu_tile/8_eco.v}
 out=${SCAN_SHIFT_DIR:-build/own_checks/scan}
 threads=2
 checked_bits=256

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/fqu_top/1_synth.v"
-odb = "build/fqu_top/6_final.odb"
-gds = "build/fqu_top/6_final.gds"
+odb = "build/fqu_top/8_eco.odb"
+gds = "build/fqu_top/8_eco.gds"
 
 [[timing.port]]
 name = "req_*"
