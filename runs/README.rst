@@ -137,6 +137,28 @@ macros.
      - 0 router
      - 7278
 
+   * - ``top-reroute``
+     - 39e80de
+     - fqu_top
+     - GDS, full sign-off run (FAIL: slew, setup, hold)
+     - -52.3
+     - -1263.6
+     - -13.4 (FF)
+     - 0
+     - 0 router
+     - 8173
+
+   * - ``top-reroute``, ECO
+     - fe3532d
+     - fqu_top
+     - ECO to GDS, sign-off timing group (OPEN: slew, hold)
+     - +2.8 flow, met at sign-off
+     - 0
+     - -2.5 (FF), -7.8 (SS) at sign-off
+     - 0
+     - 0 router
+     - 8204
+
 Records
 -------
 
@@ -148,3 +170,4 @@ Records
 - ``top-clock-tree.rst``: the top's clock trees and the SRAM clock lead.
 - ``tile-reroute.rst``: the tile rerouted with port buffers, and its passing sign-off run.
 - ``top-route.rst``: both routed tops and their full sign-off runs.
+- ``top-reroute.rst``: the third routed top with the fixes from the second, its sign-off run, and the top's ECO stage.

@@ -15,16 +15,16 @@ fqu_tile,timed_endpoints,30434
 fqu_tile,wire_length_um,233188
 fqu_top,bench_wave_cycles,8
 fqu_top,bench_wave_cycles_p16,28.4
-fqu_top,cell_area_um2,7277.46
-fqu_top,core_area_um2,136154
-fqu_top,die_area_um2,137757
+fqu_top,cell_area_um2,8172.57
+fqu_top,core_area_um2,136711
+fqu_top,die_area_um2,138318
 fqu_top,excepted_endpoints,2260
 fqu_top,exceptions,30
-fqu_top,hold_slack_ns,-0.012358
+fqu_top,hold_slack_ns,-0.014711
 fqu_top,max_delays_ns,0.943
 fqu_top,period_ns,0.943
-fqu_top,power_mw,112.235
-fqu_top,setup_slack_ns,-0.082949
-fqu_top,synth_cells,34160
-fqu_top,timed_endpoints,48642
-fqu_top,wire_length_um,758741
+fqu_top,power_mw,75.9237
+fqu_top,setup_slack_ns,-0.052287
+fqu_top,synth_cells,35008
+fqu_top,timed_endpoints,50948
+fqu_top,wire_length_um,719781

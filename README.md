@@ -11,10 +11,12 @@ SRAM macros, placed 96 times on the chip.
 ![Routed top level](runs/fqu_top_route.png)
 
 The design is not signed off. The tile has SIGNOFF PASS (run
-`tile-reroute`). The top has been routed to GDS twice and judged by full
-sign-off runs in both modes; it fails on slew at its request ports, on
-setup and hold, on clock-pin slew and on two listed structure and crossing
-items (run `top-route`). The open items are in `signoff/pending`.
+`tile-reroute`, repeated on its rebuilt layout). The top has been routed to
+GDS three times. The latest, after its ECO stage, meets setup at SS and
+misses hold by 7.8 ps at SS and 2.5 ps at FF on 17 endpoints, with 83 pins
+over the slew limit (run `top-reroute`); its last full sign-off run, on the
+database before the ECO, passed every other check. The open items are in
+`signoff/pending`.
 
 RTL freeze: declared at commit f79569a, the RTL of the routed top of run
 `top-route`. From here an RTL change needs a reason from a report, a
@@ -34,13 +36,14 @@ review or a failing test.
 | Top die | about 275 x 325 um | 346.1 x 398.0 um | `trial-placement` |
 | Tile setup at SS, routed | WNS >= 0 | +14.6 ps | `tile-reroute`, f938e4f |
 | Tile hold at FF, routed | WNS >= 0 | +4.8 ps | `tile-reroute`, f938e4f |
-| Top setup at SS, routed | WNS >= 0 | -47.8 ps (registers), -82.9 ps (outputs), sign-off | `top-route`, 5dbd462 |
-| Top hold at SS and FF | no violation | -12.4 ps SS, -10.2 ps FF, sign-off | `top-route`, 5dbd462 |
-| Top routing | no overflow, no router violation | 0 and 0 | `top-route`, 5dbd462 |
-| SLVT share | at most 28% per level | tile 0%, top 0% | `tile-reroute`, `top-route` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top passes (sign-off) | `tile-first-signoff`, `top-route` |
+| Top setup at SS, routed | WNS >= 0 | met after the ECO (sign-off timing), -2.9 ps in flat timing; -52.3 ps before it | `top-reroute`, fe3532d |
+| Top hold at SS and FF | no violation | -7.8 ps SS, -2.5 ps FF, sign-off timing after the ECO | `top-reroute`, fe3532d |
+| Top routing | no overflow, no router violation | 0 and 0 | `top-reroute`, fe3532d |
+| SLVT share | at most 28% per level | tile 0%, top 0.6% | `tile-reroute`, `top-reroute` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.157%, top passes (sign-off, before the ECO) | `tile-first-signoff`, `top-reroute` |
 | Tile power, workload | none set | 5.50 mW | `tile-reroute` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top FAIL | `tile-reroute`, `top-route` |
+| Top power, workload | none set | 75.9 mW, estimate (typical-only SRAM models), before the ECO | `top-reroute` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top FAIL | `tile-reroute`, `top-reroute` |
 
 ## Layout of the repository
 
@@ -70,7 +73,7 @@ off.
 | Command | Does |
 |---|---|
 | `make tile` | the tile from synthesis through routing, the ECO, GDS and views |
-| `make top` | the top from synthesis to GDS, after the tile's views (14 threads; about 3.5 hours) |
+| `make top` | the top from synthesis through routing, the ECO and GDS, after the tile's views (14 threads; about 2 hours) |
 | `make signoff` | both levels, `signoff run` on each, the own checks and the floorplan checks |
 | `make own-checks` | flat timing, four-state reset simulation and scan shift on the final netlists |
 | `make check-tile`, `make check-top` | floorplan and target check on a placed database |
