@@ -195,6 +195,10 @@ Own checks
   top's own timing against the tile's views does not; shift mode was not
   run flat.
 
+- ``make check-top`` on the placed database: every floorplan and target
+  item passed (die 346.1 x 399.6 um, 138,318 um2 against at most 140,512;
+  channels 8.1 um; pin order; SLVT 0% at placement).
+
 Next
 ----
 
