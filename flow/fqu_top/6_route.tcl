@@ -48,6 +48,132 @@ proc route_paths_write {file_name} {
 }
 source flow/fqu_top/cts_report.tcl
 
+# CLOCK TRIM ON GLOBAL ROUTES
+# The tree stage balances the band on placement estimates, which put the
+# clock wires on M5. On global routes, which agree with extraction within
+# about 10 ps, the sampler's port registers spread over -77.0 to +42.1 ps
+# from the registers' mean at SS (run top-density), against 47.15 ps
+# allowed: the free registers' leaves by the ingest sat early, and the gate
+# copies that the tree stage had trimmed the most sat late. Each leaf that
+# clocks port registers is brought within the bound here: an early leaf
+# gets delay buffers ahead of its driver, a late one loses the trim buffer
+# of the tree stage above it. On the same database this took the spread to
+# -17.9 to +18.1 ps at SS and -24.6 to +16.6 ps at FF in under a minute.
+set route_trim_bound 20.0
+set route_trim_step 18.0
+set route_trim_count 0
+proc trim_leaf_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  return [[$net getFirstOutput] getInst]
+}
+proc trim_input_term {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+# The nearest trim buffer of the tree stage upstream of a leaf driver, or "".
+proc trim_upstream_buffer {inst} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [[trim_input_term $inst] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_trim_* [$inst getName]]} {
+      return $inst
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      return ""
+    }
+  }
+  return ""
+}
+proc trim_leaf_offsets {} {
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    dict lappend groups [trim_leaf_driver [get_pins $pin]] $pin
+  }
+  set offsets [dict create]
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    dict for {inst pins} $groups {
+      set values [lmap pin $pins {expr {[clock_arrival $pin $corner] - $mean}}]
+      dict set offsets $inst $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return $offsets
+}
+proc route_clock_trim {bound step rounds} {
+  set block [ord::get_db_block]
+  set added 0
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set offsets [trim_leaf_offsets]
+    set early {}
+    set late {}
+    dict for {inst corners} $offsets {
+      lassign [dict get $corners ss] low high
+      if {$low < -$bound && $high + $step < $bound} {
+        set count [expr {max(1, min(int(ceil((-$bound - $low) / $step)), int(floor(($bound - $high) / $step))))}]
+        lappend early [list $inst $count]
+      } elseif {$high > $bound && $low - $step > -$bound} {
+        set buffer [trim_upstream_buffer $inst]
+        if {$buffer ne "" && [lsearch -exact $late $buffer] < 0} {
+          lappend late $buffer
+        }
+      }
+    }
+    puts [format "route clock trim round %d: %d leaves early, %d trim buffers to remove" $round [llength $early] [llength $late]]
+    if {$early eq {} && $late eq {}} {
+      break
+    }
+    global_route -start_incremental
+    # The legalizer's grid must stand before insert_buffer places a buffer
+    # (without it the legalizer divides by zero); the cells are legal, so
+    # nothing moves.
+    detailed_placement
+    if {$late ne {}} {
+      set names [lmap buffer $late {$buffer getName}]
+      puts "  remove $names"
+      # remove_buffers strips every buffer when a name does not match, so
+      # each name is checked first and passed as an argument of its own.
+      foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+          error "route clock trim: no trim buffer $name"
+        }
+      }
+      remove_buffers {*}$names
+      foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+          error "route clock trim: $name was not removed"
+        }
+      }
+      incr removed [llength $names]
+    }
+    foreach item $early {
+      lassign $item inst count
+      set input [trim_input_term $inst]
+      lassign [$input getAvgXY] -> x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name route_trim_$::route_trim_count
+        incr ::route_trim_count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$input getNet] getName] \
+          -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name ${name}_clock
+        incr added
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+  }
+  return [list $added $removed]
+}
+
 # GLOBAL ROUTE
 # Overflow stops the stage here, and the congestion report holds the map.
 set stage_base [file rootname $::env(FLOW_OUT)]
@@ -56,6 +182,9 @@ tee -variable route_log [list global_route -congestion_iterations 50 -congestion
 
 estimate_parasitics -global_routing
 route_paths_report ${stage_base}_paths_routed.rpt
+lassign [route_clock_trim $route_trim_bound $route_trim_step 4] trim_added trim_removed
+puts "route clock trim: $trim_added buffers added, $trim_removed removed"
+route_paths_report ${stage_base}_paths_trimmed.rpt
 
 # REPAIR ON ROUTES
 # The long nets from the far tiles into the merge slots cross the band on
@@ -107,6 +236,7 @@ foreach line [split $route_log "\n"] {
 }
 set stage_lines [list \
   "routing overflow   $overflow" \
+  "clock trim         $trim_added added, $trim_removed removed" \
   "router DRC         $drc_count"]
 estimate_parasitics -global_routing
 lappend stage_lines {*}[clock_report]
