@@ -59,6 +59,10 @@ source flow/fqu_top/cts_report.tcl
 # gets delay buffers ahead of its driver, a late one loses the trim buffer
 # of the tree stage above it. On the same database this took the spread to
 # -17.9 to +18.1 ps at SS and -24.6 to +16.6 ps at FF in under a minute.
+# On the tree of run release-1.0 two pairs of gate copies stayed at +37.1
+# and +43.7 ps at SS and FF with no trim buffer left above them: such a
+# gate takes the clock from one level up, through a new buffer beside it,
+# and the next round delays it as far as it is then early.
 set route_trim_bound 20.0
 set route_trim_step 18.0
 set route_trim_count 0
@@ -91,6 +95,55 @@ proc trim_upstream_buffer {inst} {
   }
   return ""
 }
+# The clock gate above a leaf driver, or "".
+proc trim_gate {inst} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set driver [[[trim_input_term $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+# Late gates that share the driver of their clock net take the clock one
+# level up, through a new buffer beside them.
+proc trim_retap {gates} {
+  set block [ord::get_db_block]
+  set by_driver [dict create]
+  foreach gate $gates {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    dict lappend by_driver [$driver getInst] $gate
+  }
+  dict for {driver group} $by_driver {
+    set parent_net [[trim_input_term $driver] getNet]
+    set x 0
+    set y 0
+    foreach gate $group {
+      lassign [[$gate findITerm CLK] getAvgXY] -> gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    set name route_tap_$::route_trim_count
+    incr ::route_trim_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach gate $group {
+      set clock_term [$gate findITerm CLK]
+      $clock_term disconnect
+      $clock_term connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts "  tap $name from [$parent_net getName] for [lmap gate $group {$gate getName}]"
+  }
+}
 proc trim_leaf_offsets {} {
   set groups [dict create]
   foreach pin [port_register_pins] {
@@ -110,25 +163,34 @@ proc route_clock_trim {bound step rounds} {
   set block [ord::get_db_block]
   set added 0
   set removed 0
+  set retapped {}
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -global_routing
     set offsets [trim_leaf_offsets]
     set early {}
     set late {}
+    set retap {}
     dict for {inst corners} $offsets {
       lassign [dict get $corners ss] low high
+      set high [tcl::mathfunc::max $high [lindex [dict get $corners ff] 1]]
       if {$low < -$bound && $high + $step < $bound} {
         set count [expr {max(1, min(int(ceil((-$bound - $low) / $step)), int(floor(($bound - $high) / $step))))}]
         lappend early [list $inst $count]
       } elseif {$high > $bound && $low - $step > -$bound} {
         set buffer [trim_upstream_buffer $inst]
-        if {$buffer ne "" && [lsearch -exact $late $buffer] < 0} {
-          lappend late $buffer
+        set gate [trim_gate $inst]
+        if {$buffer ne ""} {
+          if {[lsearch -exact $late $buffer] < 0} {
+            lappend late $buffer
+          }
+        } elseif {$gate ne "" && [lsearch -exact $retapped $gate] < 0 && [lsearch -exact $retap $gate] < 0} {
+          lappend retap $gate
         }
       }
     }
-    puts [format "route clock trim round %d: %d leaves early, %d trim buffers to remove" $round [llength $early] [llength $late]]
-    if {$early eq {} && $late eq {}} {
+    puts [format "route clock trim round %d: %d leaves early, %d trim buffers to remove, %d gates to take the clock a level up" \
+      $round [llength $early] [llength $late] [llength $retap]]
+    if {$early eq {} && $late eq {} && $retap eq {}} {
       break
     }
     global_route -start_incremental
@@ -153,6 +215,11 @@ proc route_clock_trim {bound step rounds} {
         }
       }
       incr removed [llength $names]
+    }
+    if {$retap ne {}} {
+      trim_retap $retap
+      lappend retapped {*}$retap
+      incr added [llength $retap]
     }
     foreach item $early {
       lassign $item inst count
@@ -182,7 +249,7 @@ tee -variable route_log [list global_route -congestion_iterations 50 -congestion
 
 estimate_parasitics -global_routing
 route_paths_report ${stage_base}_paths_routed.rpt
-lassign [route_clock_trim $route_trim_bound $route_trim_step 4] trim_added trim_removed
+lassign [route_clock_trim $route_trim_bound $route_trim_step 6] trim_added trim_removed
 puts "route clock trim: $trim_added buffers added, $trim_removed removed"
 route_paths_report ${stage_base}_paths_trimmed.rpt
 
