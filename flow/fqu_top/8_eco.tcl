@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
 # top-reroute ended at -11.3 ps at SS, on paths without a cell to swap.
 remove_fillers
 global_route -start_incremental
+
+# CLOCK TRIM ON THE EXTRACTED WIRES
+# The route stage trimmed the port registers' leaves to 20 ps of the mean
+# on global routes. Any leaf that extraction puts beyond 25 ps is trimmed
+# once more here, and the clock nets it touches are routed again.
+source flow/fqu_top/cts_clock_trim.tcl
+lassign [port_clock_trim 25.0 18.0 1 0 eco] eco_trim_added eco_trim_removed eco_trim_nets
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_vt_swap
 set slvt_routed 1
@@ -86,6 +94,12 @@ foreach net [dict values $rerouted] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach name $eco_trim_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
 global_route -end_incremental -congestion_report_file [file rootname $::env(FLOW_OUT)]_congestion.rpt
 
@@ -122,7 +136,8 @@ write_layout $::env(FLOW_OUT) 1
 
 # The report reads the functional mode, as the finish stage's does.
 set_case_analysis 0 [get_ports scan_en]
-set stage_lines [list "router DRC         $drc_count" "changed cells      [llength $changed]" "nets new guides    [dict size $rerouted]"]
+set stage_lines [list "router DRC         $drc_count" "changed cells      [llength $changed]" "nets new guides    [dict size $rerouted]" \
+  "clock trim         $eco_trim_added added, $eco_trim_removed removed"]
 lappend stage_lines {*}[lmap line $clock_before {string cat "before the ECO: " $line}]
 lappend stage_lines {*}[clock_report]
 source flow/stage_report.tcl

@@ -1,0 +1,229 @@
+# CLOCK TRIM OF THE PORT REGISTERS
+# The tree stage balances the band on placement estimates, which put the
+# clock wires on M5. On global routes, which agree with extraction within
+# about 10 ps, the sampler's port registers spread over -77.0 to +42.1 ps
+# from the registers' mean at SS (run top-density), against 47.15 ps
+# allowed: the free registers' leaves by the ingest sat early, and the gate
+# copies that the tree stage had trimmed the most sat late. Each leaf that
+# clocks port registers is brought within a bound: an early leaf gets delay
+# buffers ahead of its driver, a late one loses the tree stage's trim
+# buffer above it, and a late gate with no such buffer left takes the clock
+# from one level up, through a new buffer beside it, after which the next
+# round delays it as far as it is then early. The route stage runs it on
+# global routes, the ECO once more on the extracted wires.
+
+proc trim_leaf_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  return [[$net getFirstOutput] getInst]
+}
+
+proc trim_input_term {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# The nearest trim buffer of the tree stage upstream of a leaf driver, or "".
+proc trim_upstream_buffer {inst} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [[trim_input_term $inst] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_trim_* [$inst getName]]} {
+      return $inst
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The clock gate above a leaf driver, or "".
+proc trim_gate {inst} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set driver [[[trim_input_term $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# Late gates that share the driver of their clock net take the clock one
+# level up, through a new buffer beside them. Returns the nets touched.
+proc trim_retap {gates prefix} {
+  set block [ord::get_db_block]
+  set by_driver [dict create]
+  foreach gate $gates {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    dict lappend by_driver [$driver getInst] $gate
+  }
+  set touched {}
+  dict for {driver group} $by_driver {
+    set parent_net [[trim_input_term $driver] getNet]
+    set x 0
+    set y 0
+    foreach gate $group {
+      lassign [[$gate findITerm CLK] getAvgXY] -> gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    set name ${prefix}_tap_$::clock_trim_count
+    incr ::clock_trim_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach gate $group {
+      set clock_term [$gate findITerm CLK]
+      lappend touched [[$clock_term getNet] getName]
+      $clock_term disconnect
+      $clock_term connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend touched [$parent_net getName] [$net getName]
+    puts "  tap $name from [$parent_net getName] for [lmap gate $group {$gate getName}]"
+  }
+  return $touched
+}
+
+# Each leaf driver of port registers, with the lowest and highest offset of
+# its port registers from the registers' mean, at SS and at FF.
+proc trim_leaf_offsets {} {
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    dict lappend groups [trim_leaf_driver [get_pins $pin]] $pin
+  }
+  set offsets [dict create]
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    dict for {inst pins} $groups {
+      set values [lmap pin $pins {expr {[clock_arrival $pin $corner] - $mean}}]
+      dict set offsets $inst $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return $offsets
+}
+
+# Bound and step in ps. On routes, each round measures on global routes and
+# routes its changes incrementally; otherwise one round runs on the
+# parasitics that are loaded, and the caller legalizes and routes. Returns
+# the buffers added and removed and the nets whose connections changed.
+proc port_clock_trim {bound step rounds on_routes prefix} {
+  set block [ord::get_db_block]
+  set added 0
+  set removed 0
+  set retapped {}
+  set touched {}
+  if {!$on_routes} {
+    set rounds 1
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$on_routes} {
+      estimate_parasitics -global_routing
+    }
+    set offsets [trim_leaf_offsets]
+    set early {}
+    set late {}
+    set retap {}
+    dict for {inst corners} $offsets {
+      lassign [dict get $corners ss] low high
+      set high [tcl::mathfunc::max $high [lindex [dict get $corners ff] 1]]
+      if {$low < -$bound && $high + $step < $bound} {
+        set count [expr {max(1, min(int(ceil((-$bound - $low) / $step)), int(floor(($bound - $high) / $step))))}]
+        lappend early [list $inst $count]
+      } elseif {$high > $bound && $low - $step > -$bound} {
+        set buffer [trim_upstream_buffer $inst]
+        set gate [trim_gate $inst]
+        if {$buffer ne ""} {
+          if {[lsearch -exact $late $buffer] < 0} {
+            lappend late $buffer
+          }
+        } elseif {$gate ne "" && [lsearch -exact $retapped $gate] < 0 && [lsearch -exact $retap $gate] < 0} {
+          lappend retap $gate
+        }
+      }
+    }
+    puts [format "clock trim round %d: %d leaves early, %d trim buffers to remove, %d gates to take the clock a level up" \
+      $round [llength $early] [llength $late] [llength $retap]]
+    if {$early eq {} && $late eq {} && $retap eq {}} {
+      break
+    }
+    if {$on_routes} {
+      global_route -start_incremental
+    }
+    # The legalizer's grid must stand before insert_buffer places a buffer
+    # (without it the legalizer divides by zero); the cells are legal, so
+    # nothing moves.
+    detailed_placement
+    if {$late ne {}} {
+      set names {}
+      set loads {}
+      foreach buffer $late {
+        lappend names [$buffer getName]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            lappend loads $iterm
+          }
+        }
+      }
+      puts "  remove $names"
+      # remove_buffers strips every buffer when a name does not match, so
+      # each name is checked first and passed as an argument of its own.
+      foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+          error "clock trim: no trim buffer $name"
+        }
+      }
+      remove_buffers {*}$names
+      foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+          error "clock trim: $name was not removed"
+        }
+      }
+      foreach iterm $loads {
+        lappend touched [[$iterm getNet] getName]
+      }
+      incr removed [llength $names]
+    }
+    if {$retap ne {}} {
+      lappend touched {*}[trim_retap $retap $prefix]
+      lappend retapped {*}$retap
+      incr added [llength $retap]
+    }
+    foreach item $early {
+      lassign $item inst count
+      set input [trim_input_term $inst]
+      lassign [$input getAvgXY] -> x y
+      lappend touched [[$input getNet] getName]
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${prefix}_trim_$::clock_trim_count
+        incr ::clock_trim_count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$input getNet] getName] \
+          -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name ${name}_clock
+        lappend touched ${name}_clock
+        incr added
+      }
+    }
+    if {$on_routes} {
+      detailed_placement
+      global_route -end_incremental
+    }
+  }
+  return [list $added $removed [lsort -unique $touched]]
+}
+set clock_trim_count 0
