@@ -60,9 +60,11 @@ proc trim_gate {inst} {
 }
 
 # Late gates that share the driver of their clock net take the clock one
-# level up, through a new buffer beside them. Returns the nets touched.
+# level up, through a new buffer beside them. The buffer goes in by
+# insert_buffer, since gates moved by database edits of their own left the
+# parasitics estimator in a state (EST-0104) that stopped the next insert.
+# Returns the nets touched.
 proc trim_retap {gates prefix} {
-  set block [ord::get_db_block]
   set by_driver [dict create]
   foreach gate $gates {
     set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
@@ -71,6 +73,7 @@ proc trim_retap {gates prefix} {
   set touched {}
   dict for {driver group} $by_driver {
     set parent_net [[trim_input_term $driver] getNet]
+    lappend touched [$parent_net getName] [[[lindex $group 0] findITerm CLK] getNet] getName]
     set x 0
     set y 0
     foreach gate $group {
@@ -78,22 +81,19 @@ proc trim_retap {gates prefix} {
       incr x $gate_x
       incr y $gate_y
     }
+    set count [llength $group]
     set name ${prefix}_tap_$::clock_trim_count
     incr ::clock_trim_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $net
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$parent_net getName] \
+      -load_pins [lmap gate $group {get_pins [$gate getName]/CLK}] -load_pins_on_diff_nets \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name $name -net_name ${name}_clock
     foreach gate $group {
-      set clock_term [$gate findITerm CLK]
-      lappend touched [[$clock_term getNet] getName]
-      $clock_term disconnect
-      $clock_term connect $net
+      if {[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] eq $driver} {
+        error "clock trim: [$gate getName] still on the clock of [$driver getName]"
+      }
     }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend touched [$parent_net getName] [$net getName]
+    lappend touched [[[lindex $group 0] findITerm CLK] getNet] getName]
     puts "  tap $name from [$parent_net getName] for [lmap gate $group {$gate getName}]"
   }
   return $touched
@@ -215,7 +215,7 @@ proc port_clock_trim {bound step rounds on_routes prefix} {
           -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name $name -net_name ${name}_clock
-        lappend touched ${name}_clock
+        lappend touched [[$input getNet] getName]
         incr added
       }
     }
