@@ -225,6 +225,61 @@ macros.
      - not reached
      - 8133 (clock tree)
 
+   * - ``release-1.0``, tile sign-off runs
+     - 6ab0e77 (tile unchanged since 0d7deee)
+     - fqu_tile
+     - recorded run SIGNOFF PASS (27 passed), release run SIGNOFF PASS (28 passed)
+     - +19.6
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 router
+     - 7145
+
+   * - ``release-1.0``, first top
+     - 6ab0e77
+     - fqu_top
+     - detailed route, 0 router DRC; database lost (script edited during the run)
+     - -92.5 (after detailed routing, global-route estimate)
+     - -1075.1
+     - +2.0 (FF)
+     - 0
+     - 0 router
+     - 8255
+
+   * - ``release-1.0``, second top
+     - 09773e1
+     - fqu_top
+     - global route; stopped in the clock trim (EST-0104)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not reached
+     - not kept
+
+   * - ``release-1.0``, third top
+     - 307d9db
+     - fqu_top
+     - GDS after the ECO (4 clock trim buffers, 110 cells changed)
+     - -20.2 (SS, after the ECO; -57.1 on the finish stage's extraction)
+     - -42.4
+     - +5.8 (FF), +8.0 (SS)
+     - 0
+     - 0 router
+     - 8261
+
+   * - ``top-trim`` (trial, scratch folder)
+     - 6ab0e77 on the database of ``top-density``
+     - fqu_top
+     - global route, clock trim, no repair
+     - -75.4 (global route)
+     - not kept
+     - -49.6 (FF, global route)
+     - 0
+     - not reached
+     - not kept
+
 Records
 -------
 
@@ -242,4 +297,4 @@ Records
 - ``tile-closure.rst``: the tile with the rotating register file allocation, and its passing sign-off run.
 - ``top-closure.rst``: the top against the new tile views, stopped in detailed routing.
 - ``release-1.0-attempt.rst``: the rebuild from an empty build folder, the tile's recorded and release sign-off runs, and the two tops stopped at global routing.
-- ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction.
+- ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction, and the port registers' clock trim on global routes (run ``release-1.0``).

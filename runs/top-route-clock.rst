@@ -144,11 +144,117 @@ at FF at global route is -47.1 ps, against -127.7 ps on the first top at
 placement estimates stays the cause of the spread. Commit of this record
 sets the density to 0.45 in the top's placement stage.
 
+Trim on global routes
+---------------------
+
+Trial ``top-trim`` (scratch folder, on the global routes of run
+``top-density``, 3 to 6 threads). The 1,181 port registers hang on 170
+leaf drivers; inside one leaf they spread by 1.3 ps at most, so the spread
+is between leaves. At global route, at SS:
+
+- seven leaves of the free registers' tree near the ingest
+  (``clkbuf_leaf_94`` to ``101`` and ``clkbuf_leaf_37`` of ``clk_regs``,
+  one to three port registers each) sat at -65.2 to -77.0 ps, already
+  -15.5 to -57.9 ps on placement estimates with the route stage's layer
+  values;
+- the gate copies 23 and 26 of ``u_ingest.g_entry[1]`` sat at +40.7 to
+  +42.1 ps, where their twins of ``g_entry[0]`` at the same place sat at
+  +7.6 ps. The tree stage's skew trim had put two buffers ahead of the
+  first pair and one ahead of the second, on estimates that put the clock
+  wires on M5; on global routes the wire from ``clkbuf_leaf_107`` to the
+  first trim buffer alone took 58.5 ps.
+
+The fix, in the route stage after the first global route and before
+repair: each leaf that clocks port registers is brought within 20 ps of
+the registers' mean at SS. An early leaf gets BUFx2 delay buffers (about
+18 ps each) ahead of its driver; a late one loses the tree stage's trim
+buffer above it. Global routing runs incrementally around each round, and
+the leaves are measured again on the new routes.
+
+.. list-table:: Trial ``top-trim``, same database before and after the trim (global routes)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Port registers, SS (ps from the mean)
+     - -77.0 to +42.1
+     - -17.9 to +18.1
+   * - Port registers, FF (ps from the mean)
+     - -60.7 to +31.1
+     - -24.6 to +16.6
+   * - Registers' mean, SS / FF (ps)
+     - 666.4 / 424.0
+     - 670.6 / 426.8
+   * - WNS at SS / hold at FF (ps), before repair
+     - -74.5 / -47.1
+     - -75.4 / -49.6
+   * - Buffers
+     - 
+     - 25 added, 8 removed, 2 rounds, 47 s
+
+Run ``release-1.0``, top
+------------------------
+
+The top of the release attempt of this record, on the tile of run
+``release-1.0-attempt`` (unchanged) and placement at a density of 0.45,
+with the trim in the route stage at 12 threads. Three starts:
+
+1. Commit 6ab0e77 (trim by delay buffers and trim buffer removal): the
+   stage ran to the end of detailed routing, but its script was edited
+   while it ran; the interpreter read the changed file at the end and
+   stopped on a broken command, and make deleted the routed database. At
+   global route the trim had left two pairs of ingest gate copies
+   (``u_ingest.g_entry[1]`` copies 23 and 26) at +37.1 ps at SS and
+   +43.7 ps at FF, with no trim buffer left above them. Setup was repaired
+   to +2.9 ps at global route (5 ps margin).
+2. Commit 09773e1 and the shared file: late gates with no trim buffer take
+   the clock from one level up. The new buffer and net were made by
+   database edits; the next insert_buffer stopped the stage with EST-0104
+   (inconsistent parasitics state).
+3. Commit with the re-tap by ``insert_buffer -load_pins_on_diff_nets``:
+   the trim ran five rounds (5 tree-stage trim buffers removed, one tap
+   buffer for the two pairs of gates, 28 delay buffers).
+
+.. list-table:: Third start, port registers against the registers' mean (global routes)
+   :header-rows: 1
+
+   * - Point of the route stage
+     - SS (ps)
+     - FF (ps)
+   * - First global route
+     - -60.0 to +40.8
+     - -45.7 to +29.8
+   * - After the trim
+     - -17.5 to +16.8
+     - -15.8 to +17.0
+   * - After repair, before detailed routing
+     - -17.3 to +16.7
+     - -15.0 to +13.7
+   * - Finish stage, on its own extraction
+     - -26.0 to +20.3
+     - -14.2 to +12.3
+
+After repair at global route: worst hold at FF in the core clock +9.3 ps;
+worst setup at SS -55.4 ps, on clock gating checks (ENA of the merge's
+gate copies); 16 pins over the slew limit. Detailed routing ended with 0
+router violations and global routing with overflow 0. The finish stage's
+extraction reads setup -57.1 ps at SS and hold -1.2 ps at SS and -6.1 ps
+at FF, before the ECO. The band registers' mean is 606.6 ps at SS on the
+extraction against 651.6 ps on global routes, and the tiles' clock pins
+lead the band by 10.2 ps at SS less than their insertion delay.
+
+On the extracted wires the port registers lie within 26.0 ps of the mean
+at SS and 14.2 ps at FF, where the limit is 47.15 ps; before the trim they
+were spread over 100.8 ps at SS on global routes. This is the flow's own
+figure; the sign-off command's check of the clocks had not run on this
+database when this record was written.
+
 Not fixed
 ---------
 
-No top with these fixes has been routed to GDS. The cause left is a tree
-balanced before its nets have routes. We expect to close it by trimming
-the tree's skew again on global routes, with the same buffers as the tree
-stage's skew trim, before repair at the route stage. That was not tried in
-this run.
+The tree is still balanced on placement estimates; the trim on global
+routes corrects the port registers' leaves only. The rest of the band
+keeps the spread that global routing shows, which hold repair meets with
+buffers. The ECO trims once more on the extracted wires where a leaf is
+beyond 25 ps.

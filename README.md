@@ -8,25 +8,22 @@ mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
 as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
 SRAM macros, placed 96 times on the chip.
 
-![Routed top level](runs/fqu_top_route.png)
+![Routed top level, run release-1.0 after its ECO](runs/fqu_top_release-1.0.png)
 
 Release 1.0 is not made: the top is not signed off. The tile has SIGNOFF
 PASS in its recorded run (27 checks) and in its release run (28 checks,
-`signoff run signoff/fqu_tile.toml --release`), both on the tile rebuilt
-from an empty build folder at commit 0d7deee (run `release-1.0-attempt`, which
-reproduced the figures of run `tile-closure` exactly). The top has been
-routed to GDS three times; the latest, run `top-reroute`, meets setup at
-SS after its ECO and misses hold by 7.8 ps at SS and 2.5 ps at FF on 17
-endpoints, with 83 pins over the slew limit and the port registers' skew
-over its limit. The two tops of run `release-1.0-attempt` were stopped at global
-routing, the first for an RTL change of the scan chain order, the second
-because global routing had not removed its overflow after more than 35 extra rounds.
-Once routed, the top's clock is far more spread than the tree stage
-estimated: on one clock tree, routed and extracted without repair, the port
-registers lay within -73.3 to +71.7 ps of the band's mean at SS, where the
-tree stage had -10.6 to +8.5 ps and the limit is 47.15 ps. A lower
-placement density took the detours of the merge's clock nets away, but not
-the spread (record `top-route-clock`). The open
+`signoff run signoff/fqu_tile.toml --release`), on the tile rebuilt from an
+empty build folder at commit 0d7deee (run `release-1.0-attempt`, reproduced
+exactly) and again in run `release-1.0`. The top of run `release-1.0`
+(commit 307d9db) is routed to GDS with its ECO: overflow 0, 0 router
+violations, hold met at SS and FF, and setup -20.2 ps at SS on 11
+endpoints, the far tiles' return valid into the merge's clock gate copies.
+Its clock, which the tree stage balances on placement estimates, is
+trimmed again on global routes for the sampler's port registers: they lie
+within -15.0 to +19.6 ps of the registers' mean at SS after the ECO
+(limit 47.15 ps), where the first global route had -60.0 to +40.8 ps
+(record `top-route-clock`). The sign-off command's timing checks on that
+database pass for clocks and electrical and leave setup open. The open
 items are in `signoff/pending`.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed twice
@@ -39,20 +36,21 @@ review finding) and the order of the top's scan chains through the tiles
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, tile, placed | 943 ps, WNS >= -47 ps | +47.9 ps | `trial-placement`, bae4a02 |
-| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | -2.0 ps | `release-1.0-attempt`, 0d7deee |
+| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +4.5 ps (density 0.45) | `release-1.0`, 307d9db |
 | Sustained rate, p <= 4, 8 keys | 8.0 cycles a wave | 8.0 | bench `test=workload`, `tile-closure` sign-off |
 | Sustained rate, p = 16 | 32.0 cycles a wave | 28.4 | bench `test=p16`, `tile-closure` sign-off |
 | Tile cells | about 25,000 (50,000 locked) | 44,342 at synthesis, 46,332 final | `release-1.0-attempt`, 0d7deee |
-| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros); 46,421 final after the ECO | `release-1.0-attempt`, 0d7deee; `top-reroute`, fe3532d |
-| Macro cells | none set | 417,077 (eight tiles of `release-1.0-attempt` and the top of `top-reroute`) | both |
+| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros); 47,743 final after the ECO | `release-1.0-attempt`, 0d7deee; `release-1.0`, 307d9db |
+| Macro cells | none set | 418,399 (eight tiles of `release-1.0-attempt` and the top of `release-1.0`) | both |
 | Tile outline | 1:2, 56% at the floorplan, die at most 12,700 um2 | 79.38 x 158.76 um, 55.6%, 12,602 um2 | `release-1.0-attempt`, 0d7deee |
 | Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 | `release-1.0-attempt`, 0d7deee |
 | Tile setup at SS, routed | WNS >= 0 | +19.6 ps | `release-1.0-attempt`, 0d7deee |
 | Tile hold at FF, routed | WNS >= 0 | +1.1 ps | `release-1.0-attempt`, 0d7deee |
-| Top setup at SS, routed | WNS >= 0 | met after the ECO (sign-off timing), -2.9 ps in flat timing; -52.3 ps before it | `top-reroute`, fe3532d |
-| Top hold at SS and FF | no violation | -7.8 ps SS, -2.5 ps FF, sign-off timing after the ECO | `top-reroute`, fe3532d |
-| Top routing | no overflow, no router violation | 0 and 0 | `top-reroute`, fe3532d |
-| SLVT share | at most 28% per level | tile 0%, top 0.6% | `release-1.0-attempt`, `top-reroute` |
+| Top setup at SS, routed | WNS >= 0 | -20.2 ps after the ECO, 11 endpoints (sign-off timing checks); -57.1 ps before it | `release-1.0`, 307d9db |
+| Top hold at SS and FF | no violation | met (sign-off timing checks after the ECO; the flow reads +8.0 ps SS, +5.8 ps FF) | `release-1.0`, 307d9db |
+| Top port registers' clock | within 47.15 ps of the registers' mean | -15.0 to +19.6 ps SS, -13.9 to +12.8 ps FF (flow, after the ECO); sign-off clocks check passes | `release-1.0`, 307d9db |
+| Top routing | no overflow, no router violation | 0 and 0 | `release-1.0`, 307d9db |
+| SLVT share | at most 28% per level | tile 0%, top 12 cells (0.0%) | `release-1.0-attempt`, `release-1.0` |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top passes (sign-off, before the ECO) | `release-1.0-attempt`, `top-reroute` |
 | Tile power, workload | none set | 5.62 mW | `release-1.0-attempt`, 0d7deee |
 | Top power, workload | none set | 75.9 mW, estimate (typical-only SRAM models), before the ECO | `top-reroute`, 39e80de |
