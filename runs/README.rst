@@ -297,4 +297,5 @@ Records
 - ``tile-closure.rst``: the tile with the rotating register file allocation, and its passing sign-off run.
 - ``top-closure.rst``: the top against the new tile views, stopped in detailed routing.
 - ``release-1.0-attempt.rst``: the rebuild from an empty build folder, the tile's recorded and release sign-off runs, and the two tops stopped at global routing.
+- ``release-1.0.rst``: the top to GDS with the clock trim, its recorded sign-off run, the own checks and the hand-off views.
 - ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction, and the port registers' clock trim on global routes (run ``release-1.0``).

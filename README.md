@@ -23,8 +23,9 @@ trimmed again on global routes for the sampler's port registers: they lie
 within -15.0 to +19.6 ps of the registers' mean at SS after the ECO
 (limit 47.15 ps), where the first global route had -60.0 to +40.8 ps
 (record `top-route-clock`). The sign-off command's timing checks on that
-database pass for clocks and electrical and leave setup open. The open
-items are in `signoff/pending`.
+database pass for clocks and electrical and leave setup open; its recorded
+run passes 26 checks, DRC, LVS and IR drop among them (run record
+`release-1.0`). The open items are in `signoff/pending`.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed twice
 for a named reason: the register file's rotating allocation (0418807, a
@@ -51,10 +52,10 @@ review finding) and the order of the top's scan chains through the tiles
 | Top port registers' clock | within 47.15 ps of the registers' mean | -15.0 to +19.6 ps SS, -13.9 to +12.8 ps FF (flow, after the ECO); sign-off clocks check passes | `release-1.0`, 307d9db |
 | Top routing | no overflow, no router violation | 0 and 0 | `release-1.0`, 307d9db |
 | SLVT share | at most 28% per level | tile 0%, top 12 cells (0.0%) | `release-1.0-attempt`, `release-1.0` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top passes (sign-off, before the ECO) | `release-1.0-attempt`, `top-reroute` |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top 2.318%, estimate (typical-only SRAM models) | `release-1.0-attempt`; `release-1.0`, 307d9db |
 | Tile power, workload | none set | 5.62 mW | `release-1.0-attempt`, 0d7deee |
-| Top power, workload | none set | 75.9 mW, estimate (typical-only SRAM models), before the ECO | `top-reroute`, 39e80de |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded and release runs), top FAIL | `release-1.0-attempt`, `top-reroute` |
+| Top power, workload | none set | 120.4 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0`, 307d9db |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded and release runs); top FAIL, 26 checks passed, setup open (its clocks and electrical checks failed only on pending rows removed since) | `release-1.0`, 307d9db |
 
 The tile's final count is 1,990 cells over its synthesis, from the scan
 stitching, the clock tree and repair. Both levels are far over their
