@@ -248,7 +248,7 @@ macros.
      - 8255
 
    * - ``release-1.0``, second top
-     - 09773e1
+     - 2ec4fd2
      - fqu_top
      - global route; stopped in the clock trim (EST-0104)
      - not kept

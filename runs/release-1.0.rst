@@ -13,9 +13,9 @@ Build
   make found their inputs unchanged).
 - Top: placement at a density of 0.45 (commit 239d59e), clock tree, route
   stage with the clock trim, finish, ECO with a second trim on the
-  extracted wires, at commit 307d9db and 12 threads. Three starts of the
-  route stage; the first two stopped (record ``top-route-clock``). The
-  third took the top from its clock tree to its ECO's GDS in about one
+  extracted wires, at commit 307d9db and 12 threads. Four starts of the
+  route stage; the first three stopped (record ``top-route-clock``). The
+  fourth took the top from its clock tree to its ECO's GDS in about one
   hour (11:38 to 12:35 UTC): clock tree 5 minutes, route stage 30,
   finish 1, ECO stage 19.
 

@@ -198,7 +198,7 @@ Run ``release-1.0``, top
 
 The top of the release attempt of this record, on the tile of run
 ``release-1.0-attempt`` (unchanged) and placement at a density of 0.45,
-with the trim in the route stage at 12 threads. Three starts:
+with the trim in the route stage at 12 threads. Four starts:
 
 1. Commit 6ab0e77 (trim by delay buffers and trim buffer removal): the
    stage ran to the end of detailed routing, but its script was edited
@@ -208,15 +208,18 @@ with the trim in the route stage at 12 threads. Three starts:
    (``u_ingest.g_entry[1]`` copies 23 and 26) at +37.1 ps at SS and
    +43.7 ps at FF, with no trim buffer left above them. Setup was repaired
    to +2.9 ps at global route (5 ps margin).
-2. Commit 09773e1 and the shared file: late gates with no trim buffer take
-   the clock from one level up. The new buffer and net were made by
-   database edits; the next insert_buffer stopped the stage with EST-0104
-   (inconsistent parasitics state).
-3. Commit with the re-tap by ``insert_buffer -load_pins_on_diff_nets``:
-   the trim ran five rounds (5 tree-stage trim buffers removed, one tap
-   buffer for the two pairs of gates, 28 delay buffers).
+2. Commit 09773e1 (late gates with no trim buffer take the clock from one
+   level up): stopped by hand in its first minute, to move the trim into
+   a file that the ECO shares.
+3. Commit 2ec4fd2 (the shared file): the new buffer and net of the re-tap
+   were made by database edits; the next insert_buffer stopped the stage
+   with EST-0104 (inconsistent parasitics state).
+4. Commit 307d9db, with the re-tap by ``insert_buffer
+   -load_pins_on_diff_nets``: the trim ran five rounds (5 tree-stage trim
+   buffers removed, one tap buffer for the two pairs of gates, 28 delay
+   buffers).
 
-.. list-table:: Third start, port registers against the registers' mean (global routes)
+.. list-table:: Fourth start, port registers against the registers' mean (global routes)
    :header-rows: 1
 
    * - Point of the route stage
