@@ -23,7 +23,9 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
 LATE_SCRIPTS = flow/scan_stitch.tcl flow/stage_report.tcl flow/write_layout.tcl
-FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py flow/slvt_swap.tcl $(LATE_SCRIPTS),$(wildcard flow/*.*))
+# Scripts that only the ECO stages read.
+ECO_SCRIPTS = flow/slvt_swap.tcl flow/eco_route.tcl
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/*.*))
 helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*) $(wildcard flow/$(1)/cts_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
@@ -147,7 +149,7 @@ build/%/6_final.gds: build/%/gds.hash
 # The tile's last setup misses after routing are fixed on the routed
 # database by a change of flavour, which keeps every wire.
 $(TILE)/8_eco.hash: $(TILE)/6_final.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(TILE)/6_final.spef $(call late_stage_inputs,fqu_tile,8_eco) flow/slvt_swap.tcl
+	@scripts/stage_hash.sh $@ $< $(TILE)/6_final.spef $(call late_stage_inputs,fqu_tile,8_eco) $(ECO_SCRIPTS)
 
 $(TILE)/8_eco.odb: $(TILE)/8_eco.hash
 	$(call openroad_stage,fqu_tile,8_eco,$(TILE)/6_final.odb)
@@ -161,7 +163,7 @@ $(TILE)/8_eco.gds: $(TILE)/8_eco.odb
 # Slew, hold and setup repair on the extracted wires, with the changed nets
 # routed again.
 $(TOP)/8_eco.hash: $(TOP)/6_final.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(TOP)/6_final.spef $(call late_stage_inputs,fqu_top,8_eco) flow/slvt_swap.tcl
+	@scripts/stage_hash.sh $@ $< $(TOP)/6_final.spef $(call late_stage_inputs,fqu_top,8_eco) $(ECO_SCRIPTS)
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.hash
 	$(call openroad_stage,fqu_top,8_eco,$(TOP)/6_final.odb)

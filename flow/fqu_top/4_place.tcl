@@ -168,6 +168,11 @@ dict for {index ports} $channel_ports {
 }
 puts "port buffers: $channel_buffers at channel feet with $channel_repeaters repeaters, $west_buffers on the west edge"
 
+# ENABLE COPIES
+# The merge slots' clock gates get enable logic of their own, ahead of
+# placement, so that it sits by the gates.
+source flow/fqu_top/place_enable_copy.tcl
+
 # GLOBAL PLACEMENT
 # Tiles and SRAMs stay where the floorplan put them, and so do the pins.
 # The port buffers and repeaters are held in place, so that the placer

@@ -26,10 +26,8 @@ source flow/fqu_top/cts_report.tcl
 set clock_before [clock_report]
 unset_case_analysis [get_ports scan_en]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+source flow/eco_route.tcl
+set before [eco_snapshot]
 
 # REPAIR
 # Setup goes first, by size and then by flavour, so that hold is repaired
@@ -51,56 +49,22 @@ repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_vt_swap
 set slvt_routed 1
 set slvt_recover 0
 source flow/slvt_swap.tcl
-repair_timing -hold -hold_margin 8
+# The hold margin covers the tile's view. On the ECO netlists of run
+# release-1.0, flat timing read the hold of the tile's return data into
+# the merge slots 7.5 ps worse at FF than sign-off did with the tile's
+# view (-1.7 ps against +5.8 ps), where a margin of 8 ps had been given.
+repair_timing -hold -hold_margin 16
 
-# LEGALISATION
-# Cells that the repair did not touch are locked, so that only new and
-# resized cells move and the tree's buffers stay where the tree put them.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lrange [dict get $before $name] 0 1] eq [$inst getLocation]
-      && [[[ord::get_db] findMaster [lindex [dict get $before $name] 2]] getWidth] == [[$inst getMaster] getWidth]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# REROUTE
-# Every net of a new, moved or resized cell gets new guides.
-set changed {}
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $rerouted] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# LEGALISATION AND NEW GUIDES
+eco_legalize $before
+lassign [eco_unroute_changed $before] changed_count rerouted_count
 foreach name $eco_trim_nets {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
+puts "eco: $changed_count cells changed, $rerouted_count nets with new guides"
 global_route -end_incremental -congestion_report_file [file rootname $::env(FLOW_OUT)]_congestion.rpt
 
 # Every signal net is routed again along its guides, and the clock nets
@@ -109,34 +73,21 @@ global_route -end_incremental -congestion_report_file [file rootname $::env(FLOW
 # the router stopped on the same pin of an untouched slot register
 # (u_merge.g_store[0].g_slot[17].data[39]/SE, DRT-1231, no access point)
 # among the wires that stayed.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco_unroute_signals
 
 set eco_base [file rootname $::env(FLOW_OUT)]
 detailed_route -output_drc ${eco_base}_drc.rpt -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 
 # FILL
-# The SLVT cells need fill of their own flavour beside them.
-set fill_cells {}
-foreach flavour {L SL} {
-  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${fill}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+eco_fill
 
 # ECO DATABASE, DEF, NETLIST AND PARASITICS
 write_layout $::env(FLOW_OUT) 1
 
 # The report reads the functional mode, as the finish stage's does.
 set_case_analysis 0 [get_ports scan_en]
-set stage_lines [list "router DRC         $drc_count" "changed cells      [llength $changed]" "nets new guides    [dict size $rerouted]" \
+set stage_lines [list "router DRC         $drc_count" "changed cells      $changed_count" "nets new guides    $rerouted_count" \
   "clock trim         $eco_trim_added added, $eco_trim_removed removed"]
 lappend stage_lines {*}[lmap line $clock_before {string cat "before the ECO: " $line}]
 lappend stage_lines {*}[clock_report]
