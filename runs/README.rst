@@ -280,6 +280,28 @@ macros.
      - not reached
      - not kept
 
+   * - ``top-enable-copy`` (trial, scratch folder)
+     - a8949e7 (uncommitted then), tile views of ``release-1.0``, 6 threads
+     - fqu_top
+     - global route after repair; stopped there
+     - -39.8 (global route after repair; +13.8 placed, +4.5 clock tree)
+     - not kept
+     - not kept
+     - 0
+     - not reached
+     - not kept
+
+   * - ``top-enable-copy``, tile hold ECO (taken back)
+     - a8949e7
+     - fqu_tile
+     - ECO with hold repair, every signal net routed again
+     - -6.5 (was +19.6)
+     - -40.9
+     - +5.8 (FF)
+     - n/a
+     - 0 router
+     - 7145
+
 Records
 -------
 
@@ -299,3 +321,4 @@ Records
 - ``release-1.0-attempt.rst``: the rebuild from an empty build folder, the tile's recorded and release sign-off runs, and the two tops stopped at global routing.
 - ``release-1.0.rst``: the top to GDS with the clock trim, its recorded sign-off run, the own checks and the hand-off views.
 - ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction, and the port registers' clock trim on global routes (run ``release-1.0``).
+- ``top-enable-copy.rst``: the merge slot gates' own enable logic against the last setup miss, and the tile's hold ECO that was taken back.
