@@ -85,19 +85,6 @@ eco_fill
 # ECO DATABASE, DEF, NETLIST AND PARASITICS
 write_layout $::env(FLOW_OUT) 1
 
-# SETUP ON THE NEW WIRES
-# Repair had left setup at +3.0 ps on global routes, and the record loop
-# read -19.0 ps on the extraction of the new wires in run
-# top-enable-copy (27 endpoints at u_merge.leader_key and oldest_wave).
-# Cells on the failing paths move to SLVT on that extraction. A change of
-# flavour keeps every wire and pin, so the parasitics just written stand
-# for the database written again. The fill is placed again, so that
-# the SLVT cells get fill of their own flavour beside them.
-source flow/slvt_swap.tcl
-remove_fillers
-eco_fill
-write_layout $::env(FLOW_OUT) 0
-
 # The report reads the functional mode, as the finish stage's does.
 set_case_analysis 0 [get_ports scan_en]
 set stage_lines [list "router DRC         $drc_count" "changed cells      $changed_count" "nets new guides    $rerouted_count" \
