@@ -302,6 +302,28 @@ macros.
      - 0 router
      - 7145
 
+   * - ``top-enable-copy``, first ECO
+     - 07b3da5
+     - fqu_top
+     - GDS after the ECO (1,986 cells changed, SLVT swap after extraction in the same session)
+     - -19.0 before the swap, +14.8 after it
+     - 0
+     - +2.0 (FF), +16.4 (SS)
+     - 0
+     - 0 router; sign-off routing and LVS failed (patches lost)
+     - 8360
+
+   * - ``top-enable-copy``
+     - e2e6026
+     - fqu_top
+     - GDS after the ECO and its flavour session (112 cells to SLVT)
+     - +15.5 (sign-off), +14.8 (flow)
+     - 0
+     - +2.0 (FF, sign-off)
+     - 0
+     - 0 router, sign-off DRC pass
+     - 8360
+
 Records
 -------
 

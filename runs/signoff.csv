@@ -15,16 +15,16 @@ fqu_tile,timed_endpoints,30434
 fqu_tile,wire_length_um,234686
 fqu_top,bench_wave_cycles,8
 fqu_top,bench_wave_cycles_p16,28.4
-fqu_top,cell_area_um2,8261.39
+fqu_top,cell_area_um2,8360.26
 fqu_top,core_area_um2,136711
 fqu_top,die_area_um2,138318
 fqu_top,excepted_endpoints,2260
 fqu_top,exceptions,30
-fqu_top,hold_slack_ns,0.005829
+fqu_top,hold_slack_ns,0.002004
 fqu_top,max_delays_ns,0.943
 fqu_top,period_ns,0.943
-fqu_top,power_mw,120.367
-fqu_top,setup_slack_ns,-0.020218
+fqu_top,power_mw,74.182
+fqu_top,setup_slack_ns,0.01551
 fqu_top,synth_cells,35008
-fqu_top,timed_endpoints,51006
-fqu_top,wire_length_um,751176
+fqu_top,timed_endpoints,51042
+fqu_top,wire_length_um,751406

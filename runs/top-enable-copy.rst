@@ -85,3 +85,137 @@ violations and hold +5.8 ps at FF, but setup at SS fell from +19.6 to
 -6.5 ps (TNS -40.9 ps) on the new wires. The change was taken back
 (commit c5b9ca7), so the tile's database and views are those of run
 ``release-1.0`` (the views compare equal byte for byte).
+
+Build
+-----
+
+The tile is that of run ``release-1.0``. The top was rebuilt from its
+floorplan at 12 threads with the enable copies (commit a8949e7): placement
+to the ECO's database took from 18:27 to 19:58 UTC. Its first ECO
+(16 ps hold margin, 1,971 hold buffers, every signal net routed again)
+ended at -19.0 ps at SS on the extraction of the new wires, 27 endpoints
+of the record loop (``u_merge.leader_key[25]/D`` the worst, and
+``u_merge.oldest_wave[1]/D``), where its repair had reached +3.0 ps on
+global routes. The ECO now swaps the cells of paths that fail on that
+extraction to SLVT (commit 07b3da5): on the first ECO's database this
+moved 112 cells and gave +14.8 ps, and the ECO run again from the finish
+stage (20:27 to 20:50 UTC) gave the same.
+
+.. list-table:: Top after each stage (the flow's own figures)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at SS / FF (ps)
+     - Port registers at SS (ps from the mean)
+     - Cells
+   * - Placement
+     - +5.9 (was +4.5)
+     - not timed
+     - not timed
+     - 37,021
+   * - Clock tree
+     - +4.9 (was -13.2)
+     - +8.8 / +3.1
+     - -18.2 to +12.4 (placement estimates)
+     - 45,967
+   * - Route (global routes after repair)
+     - -29.7 (was -55.4)
+     - +15.2 / -4.6
+     - -16.9 to +17.5
+     - 47,229
+   * - Finish (extraction)
+     - -20.5 (was -57.1)
+     - +6.2 / -0.1
+     - -22.6 to +20.6
+     - 47,229
+   * - ECO (extraction)
+     - +14.8 (was -20.2)
+     - +16.4 / +2.0
+     - -22.5 to +20.6
+     - 49,204
+
+The ECO changed 1,986 cells (1,971 hold buffers) and swapped 112 cells to
+SLVT after routing. Detailed routing ended with 0 router violations.
+
+A second form of the tile's hold ECO, with the SLVT swap repeated on the
+extraction of the new wires, was started in a scratch folder at 3 threads
+and stopped in detailed routing to free the cores for sign-off. It gave no
+result.
+
+Sign-off run
+------------
+
+The first ECO form (swap and refill in the extracting session) was judged
+once by ``signoff run signoff/fqu_top.toml --record -j 10``: routing and
+LVS failed, because extraction drops the router's patches from the
+database of the session it runs in (22,551 M2 minimum-area and about 5,400
+corner-spacing violations, 13 shapes missing from the GDS), and the refill
+left 12,897 n-wells without a tap. The swap moved to a second session on
+the written database (commit e2e6026), and the ECO was run again.
+
+``signoff run signoff/fqu_top.toml --record -j 10`` on that database
+(27 minutes): SIGNOFF FAIL fqu_top, 26 passed; failed:
+
+- slack, only because the pending row for setup no longer covered a
+  failure ("nothing fails under the pending row fqu_top:slack: remove the
+  row"). The row was removed.
+- electrical, slew at two scan enable buffers' inputs
+  (``scan_enable_buffer_266/A`` 0.3402 ns, ``scan_enable_buffer_268/A``
+  0.3367 ns at SS, limit 0.32 ns), in both modes and at every corner. Both
+  hang on one net from ``wire13100`` (BUFx24, SLVT after the ECO) that
+  spans about 90 by 43 um. Repair before detailed routing had it within
+  the limit. Now a pending row.
+- levels, "no run of its own has judged this GDS" for ``fqu_tile``: the
+  tile's GDS was streamed again when its ECO ran again, and the tile's
+  recorded run is on the earlier stream. The tile's sign-off run was not
+  repeated in this session.
+
+DRC, LVS (metal traced to the cells' pins), routing, mutants, gate
+simulation, equivalence, power, IR drop, clocks and the rest pass.
+
+.. list-table:: Top figures of the recorded run
+   :header-rows: 1
+
+   * - Figure
+     - ``release-1.0``
+     - ``top-enable-copy``
+   * - Setup slack, functional, worst corner (ns)
+     - -0.0202
+     - +0.0155
+   * - Hold slack, worst corner (ns)
+     - +0.0058
+     - +0.0020
+   * - Port skew (ns), limit 0.04715
+     - 0.0290
+     - 0.0261
+   * - Clock latency / skew (ns)
+     - 0.609 / 0.107
+     - 0.602 / 0.080
+   * - Static IR drop, estimate
+     - 2.318% (16.2 mV)
+     - 2.313% (16.2 mV)
+   * - Power, workload (mW), estimate
+     - 120.4 with the tiles
+     - 74.2, without the tiles' power, since the levels check did not
+       match the tile's run
+   * - Cell area (um2)
+     - 8,261.4
+     - 8,360.3
+
+Own checks on the ECO netlists
+------------------------------
+
+Flat timing with the eight tiles (parasitics of the recorded run):
+functional SS setup +15.5 ps and hold +16.3 ps, PASS; shift SS PASS;
+functional FF hold -6.0 ps (8.8 ps TNS), FAIL, on the tiles' return data
+into the merge slots (``u_merge.g_store[0].g_slot[9].data[54]/D``, which
+sign-off reads at +2.0 ps with the tile's view) and at 0.0 to -0.1 ps on
+the walker's shift path inside tiles 0 and 5. The ECO had repaired hold
+with 16 ps of margin on the finish stage's extraction, and routing every
+signal net again took most of it. The shift FF session, the reset and the
+scan shift simulations were not completed in this session.
+
+Hand-off views of both levels were built by
+``make handoff HANDOFF_RUN=top-enable-copy``. doc/integration.rst was not
+refreshed from them.
