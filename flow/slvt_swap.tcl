@@ -22,18 +22,23 @@ set slvt_limit [expr {int($slvt_cap * $slvt_cells)}]
 # Clock tree cells keep their flavour. Timing paths list the clock
 # network's pins too, and an SLVT trunk buffer moves the insertion delay of
 # every register below it, which the tree's balance and the port registers'
-# skew do not allow for.
-set slvt_clock_cells [dict create]
-foreach net [$slvt_block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set slvt_clock_cells [[$iterm getInst] getName] 1
+# skew do not allow for. The names of the cells that drive clock nets, as
+# a dict; the hold swap uses it too.
+proc clock_tree_cells {block} {
+  set cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set cells [[$iterm getInst] getName] 1
+      }
     }
   }
+  return $cells
 }
+set slvt_clock_cells [clock_tree_cells $slvt_block]
 set slvt_swapped 0
 
 for {set round 0} {$round < 20 && $slvt_used < $slvt_limit} {incr round} {

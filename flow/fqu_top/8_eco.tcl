@@ -44,7 +44,11 @@ global_route -start_incremental
 source flow/fqu_top/cts_clock_trim.tcl
 lassign [port_clock_trim 25.0 18.0 1 0 eco] eco_trim_added eco_trim_removed eco_trim_nets
 
-repair_design -slew_margin 10 -cap_margin 10
+# Routing every signal net again moves slews: in run top-enable-copy two
+# scan enable buffers' inputs, within 0.288 ns here, read 0.340 ns against
+# the limit of 0.32 on the new wires, so repair keeps 20% of margin, as
+# the route stage does on global routes.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_vt_swap
 set slvt_routed 1
 set slvt_recover 0

@@ -4,7 +4,10 @@ source flow/write_layout.tcl
 # A second session on the ECO's database, since extraction drops the
 # router's patches from the database that it runs in.
 read_db $::env(FLOW_OUT)
-read_timing_views {ss ff} {LVT SLVT}
+# RVT serves the hold swap, whose RVT Liberty at FF lacks a few
+# combinational groups that the SS one has (STA-1111).
+suppress_message STA 1111
+read_timing_views {ss ff} {LVT SLVT RVT}
 set ::clock_tree_built 1
 read_sdc $constraints_dir/func.sdc
 read_sdc $constraints_dir/scan.sdc
@@ -50,6 +53,18 @@ foreach line [split $slews "\n"] {
 }
 puts "slew: $slew_swapped drivers to SLVT"
 
+# HOLD ON THE NEW WIRES
+# The ECO repairs hold with 16 ps of margin on the finish stage's
+# extraction, and routing every signal net again took most of it: in run
+# top-enable-copy sign-off read +2.0 ps at FF on the tiles' return data
+# into the merge slots, where flat timing with the tiles' netlists read
+# -6.0 ps. Paths under 10 ps of hold on the ECO's own extraction get
+# slower flavours here, which keep every wire.
+set hold_flavour_margin 10.0
+set hold_flavour_setup_floor 5.0
+set hold_flavour_slew 250.0
+source flow/hold_flavour.tcl
+
 # DATABASE, DEF AND NETLIST
 write_layout $::env(FLOW_OUT) 0
 
@@ -72,5 +87,6 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 lappend stage_lines "slvt after routing $slvt_swapped for setup, $slew_swapped for slew"
+lappend stage_lines "slower flavour     $hold_swapped for hold, $hold_reverted taken back"
 set_case_analysis 0 [get_ports scan_en]
 source flow/stage_report.tcl
