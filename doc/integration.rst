@@ -9,11 +9,16 @@ the south edge, and its APB and scan ports sit on the west edge. Ports,
 records and registers are defined in :doc:`interface`, and the floorplan and
 clocking in :doc:`plan`.
 
-The macro is not signed off. The figures below come from the current layout,
-run ``top-reroute``, on the database after the ECO (``8_eco``), unless a table
-names another run. They will be refreshed from the final run. The timing
-figures come from the hand-off sessions of ``make handoff`` on that database,
-which read its extracted parasitics with one corner loaded at a time.
+The figures below come from run ``release-1.0-clean`` (commit 2e04fc7), in
+which one ``make signoff SIGNOFF_RELEASE=1`` built both levels from an empty
+build folder. They are taken on the top's database after the ECO
+(``8_eco``), unless a table names another run. The tables that come from the
+hand-off views still carry the figures of the earlier run ``top-reroute``,
+because the views of this run had not been written yet, and each says so.
+
+The macro is not signed off. The top's recorded sign-off run of
+``release-1.0-clean`` fails routing and DRC on one corner-spacing violation, as
+listed under Not checked. The tile passes sign-off in the same run.
 
 Deliverables
 ------------
@@ -77,6 +82,10 @@ Outline and placement
    * - Supply pins
      - ``VDD`` and ``VSS`` straps on M8 (horizontal) and M9 (vertical)
 
+The outline, pins and supply straps were read from the ECO database of run
+``release-1.0-clean``. The blocked area is that of the abstract of run
+``top-reroute``, because this run's abstract had not been written yet.
+
 The macro must be placed with its south edge against the sampler front end,
 so only R0 and MY are allowed. MX and R180 turn the sampler pins to the
 north edge. We recommend R0 for every copy, for the reasons below.
@@ -110,7 +119,8 @@ Pins
 
 Every signal pin is 0.024 x 0.240 um and touches the outline. The full list
 is ``reports/pins.tsv``. The order follows :doc:`interface`, section Pin
-order.
+order. The positions below are those of the ECO database of run
+``release-1.0-clean``, and they are unchanged from run ``top-reroute``.
 
 .. list-table:: South edge, M5, west to east
    :header-rows: 1
@@ -258,6 +268,7 @@ tiles join it on their M6 pins from the M7 straps.
      - x = 3.08 + 8 k
      - y 1.07 to 398.53
 
+The straps above are those of the ECO database of run ``release-1.0-clean``.
 The chip joins the macro on its M9 straps, from bumps over them or from its
 own M9 straps continuing the pattern past the outline. The straps end inside
 the outline, so the chip cannot abut them at the edge.
@@ -277,28 +288,32 @@ fit in what is left of the 3%.
      - Sum
      - Left of 3% for the chip's feed
    * - ``VDD``
-     - 2.08% (14.6 mV)
-     - 0.15% (1.0 mV)
-     - 2.23%
-     - 0.77%
+     - 2.07% (14.5 mV)
+     - 0.14% (0.99 mV)
+     - 2.22%
+     - 0.78%
    * - ``VSS``
-     - 2.33% (16.3 mV)
-     - 0.15% (1.0 mV)
-     - 2.48%
-     - 0.52%
+     - 2.32% (16.2 mV)
+     - 0.14% (1.01 mV)
+     - 2.46%
+     - 0.54%
 
-The top's figures are from the sign-off run of ``top-reroute`` on the
-database before the ECO, with the worst drop at the response buffer's
-``u_resp_buffer.u_rf_hi.u_macro``. The tile's figure is from the tile's own
-sign-off run on the layout of ``tile-reroute``. The analysis takes 6 mW per
-``fakeram7_64x256`` and 3 mW per ``fakeregfile_128x64``. The sum counts the
-worst drops of both levels together, although they lie in different places.
+The top's figures are from its recorded sign-off run of
+``release-1.0-clean`` on the database after the ECO, with the worst drop on
+both rails at the response buffer's ``u_resp_buffer.u_rf_hi.u_macro``. The
+tile's figures are from the tile's own sign-off run in the same build. The
+analysis takes 6 mW per ``fakeram7_64x256`` and 3 mW per
+``fakeregfile_128x64``, and the SRAMs have typical-only models, so the top's
+figures and the sums are estimates. The sum counts the worst drops of both
+levels together, although they lie in different places.
 
-The macro draws 75.9 mW on the workload run (``test=workload``, TT,
-functional mode), in the sign-off run of ``top-reroute`` on the database
-before the ECO. This includes 53.6 mW in the tiles and SRAMs, 12.1 mW in the
-clock network and 0.87 mW of leakage. It is an estimate, because the SRAMs
-have typical-only models. The 96 copies draw about 7.3 W on this workload.
+The macro draws 119.5 mW on the workload run (``test=workload``, TT,
+functional mode) in the top's recorded sign-off run of
+``release-1.0-clean``, on the database after the ECO. This includes
+98.6 mW in the tiles and SRAMs, 11.3 mW in the top's clock network and
+0.88 mW of the top's leakage. Each tile draws 5.62 mW in its own sign-off
+run. It is an estimate, because the SRAMs have typical-only models. The 96
+copies draw about 11.5 W on this workload.
 
 Clocks
 ------
@@ -321,7 +336,7 @@ Clocks
 
 The clocks are asynchronous to each other. Each has its own tree inside the
 macro, so the chip delivers each to its pin without balancing it to the
-other.
+other. The sink counts are those of sign-off in run ``release-1.0-clean``.
 
 .. list-table:: Insertion delay from the clock pin, rising edge (ps)
    :header-rows: 1
@@ -351,26 +366,39 @@ other.
      - 46.4 / 48.7 / 51.3
      - 37.8 / 40.0 / 42.2
 
-These are the latencies that the timing views carry, from the database with
-its parasitics, without derates and without a driver on the clock pin. Min
-and max are the early and late arrivals. A tile's registers see the sum of
-its pin latency and its inner delay, 459.6 to 593.2 ps at SS. Sign-off,
-with 5% derates and a BUFx2 on the clock pin, puts the mean of the top's
-registers at 561.5 ps (SS), 431.9 ps (TT) and 359.8 ps (FF).
+The table above still holds the figures of the views of run
+``top-reroute``, because the views of ``release-1.0-clean`` had not been
+written yet. Its latencies are those that the timing views carry, from the
+database with its parasitics, without derates and without a driver on the
+clock pin. Min and max are the early and late arrivals. A tile's registers
+see the sum of its pin latency and its inner delay, 459.6 to 593.2 ps at SS
+in that run.
+
+The clock tree of ``release-1.0-clean`` is later. Its sign-off, with 5%
+derates and a BUFx2 on the clock pin, puts the mean of the top's ``clk``
+registers at 605.1 ps (SS), 458.1 ps (TT) and 374.5 ps (FF), where run
+``top-reroute`` had 561.5, 431.9 and 359.8 ps. The flow's report after the
+ECO puts the tile clock pins at 318.3 to 417.7 ps at SS and 194.4 to
+277.3 ps at FF, with 234.4 ps (SS) and 142.4 ps (FF) of insertion delay
+inside a tile. The table must be taken again from this run's views before
+the chip balances to it.
 
 The port budgets count from the mean arrival at the registers, so the chip
-must clock the sampler's registers that face the macro at that mean,
-524.9 ps after the macro's ``clk`` pin at SS on the figures above. Every
-difference between the two comes out of the budgets. Sign-off holds the
-macro's 1,186 port registers within 47.15 ps of their mean at SS, and the
-current layout misses this by reaching 66.1 ps.
+must clock the sampler's registers that face the macro at that mean. Every
+difference between the two comes out of the budgets. Sign-off requires the
+registers on port paths to lie within 5% of the period (47.15 ps) of the
+mean. In run ``release-1.0-clean`` the flow's report after the ECO puts the
+1,181 port registers between -23.1 and +11.6 ps of it at SS and
+between -19.1 and +9.3 ps at FF, and sign-off's clocks check passes. Run
+``top-reroute`` had reached 66.1 ps.
 
 The views give the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_clk``. The timer adds them
 only to a propagated clock, so the chip must time the macro with propagated
-clocks. At TT and FF the view's ``max_clock_tree_path`` on ``clk`` reads
-the latest tile clock pin (283.6 and 250.3 ps), not the latest register, so
-a tree builder should balance to the table above instead.
+clocks. At TT and FF the view's ``max_clock_tree_path`` on ``clk`` read
+the latest tile clock pin in run ``top-reroute`` (283.6 and 250.3 ps), not
+the latest register, so a tree builder should balance to the register
+latencies instead.
 
 Resets
 ------
@@ -523,12 +551,97 @@ clock-to-output below.
      - 211.5
      - 44.5
 
-These slacks are the database's own under sign-off's conditions, and they
-equal sign-off's figures on the ports compared (``req_valid`` 7.80 ps,
-``resp_data[121]`` 57.09 ps and ``resp_valid`` hold 206.76 ps at SS). A
-chip budget that takes more of the cycle than ours fits while it stays
-inside these slacks at both corners, for example up to 7.8 ps more input
-delay on ``req_valid``.
+The table still holds the figures of run ``top-reroute``, from the hand-off
+sessions on that run's database, because the hand-off of
+``release-1.0-clean`` had not run yet. These slacks are the database's own
+under sign-off's conditions, and in that run they equalled sign-off's
+figures on the ports compared (``req_valid`` 7.80 ps, ``resp_data[121]``
+57.09 ps and ``resp_valid`` hold 206.76 ps at SS).
+
+Sign-off of ``release-1.0-clean`` reports every endpoint with its worst
+path. At the output ports this gives the full figure, and for an input port
+only the endpoints where a path from that port is the worst, so an input's
+own worst slack can be lower. Note that ``resp_ready`` has less setup slack
+than in run ``top-reroute``.
+
+.. list-table:: Sign-off's worst slack at the ports, run ``release-1.0-clean``, functional mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``req_valid``
+     - 14.0
+     - not reported
+     - 183.2
+     - not reported
+   * - ``req_data``
+     - 102.4
+     - 24.0
+     - 298.6
+     - 13.6
+   * - ``req_lane_mask``
+     - 147.4
+     - 110.1
+     - 305.7
+     - 79.4
+   * - ``req_tex``
+     - 181.9
+     - 71.2
+     - 312.5
+     - 56.4
+   * - ``req_gran``
+     - 213.1
+     - 62.4
+     - 339.1
+     - 49.7
+   * - ``resp_ready``
+     - 32.4
+     - not reported
+     - 184.2
+     - not reported
+   * - ``req_ready``
+     - 114.8
+     - 278.2
+     - 254.0
+     - 165.1
+   * - ``resp_valid``
+     - 91.6
+     - 240.5
+     - 254.5
+     - 136.4
+   * - ``resp_data``
+     - 91.1
+     - 200.6
+     - 237.9
+     - 106.3
+   * - ``apb_p*`` inputs
+     - 1614.1
+     - 42.1
+     - 2011.0
+     - 16.0
+   * - ``apb_p*`` outputs
+     - 2268.9
+     - 97.5
+     - 2364.4
+     - 46.3
+   * - ``scan_in``
+     - 225.8
+     - 49.2
+     - 350.6
+     - 19.2
+   * - ``scan_out``
+     - 291.8
+     - 112.2
+     - 421.2
+     - 54.9
+
+A chip budget that takes more of the cycle than ours fits while it stays
+inside these slacks at both corners. Until the hand-off sessions of this
+run give each input its own figure, its slack is known only to be at least
+the macro's worst, +5.8 ps setup at SS and +6.3 ps hold at FF.
 
 .. list-table:: Clock-to-output from the ``clk`` or ``apb_clk`` pin, 5 fF load (ps)
    :header-rows: 1
@@ -560,7 +673,10 @@ delay on ``req_valid``.
      - 109.1
 
 The minimum is that of the port with the least hold slack, and the maximum
-that of the port with the least setup slack, both without derates.
+that of the port with the least setup slack, both without derates. The
+table is still that of the hand-off sessions of run ``top-reroute``. The
+later clock tree of ``release-1.0-clean`` moves these figures, and they
+must be taken again from its hand-off.
 
 A chip whose budgets differ beyond these slacks needs the macro closed
 again. The budgets stand in ``constraints/fqu_top/func.sdc`` and
@@ -620,13 +736,16 @@ written, and with sign-off's derates and drivers.
      - +96.8
      - +97.8
 
-The views reproduce the database's input checks within 0.01 ps and its
-output setup within 7.1 ps. Two gaps remain, and the chip must cover both.
+The table holds the comparison of the views of run ``top-reroute``. The
+views of ``release-1.0-clean`` had not been written yet, and they are made
+the same way. In that run the views reproduced the database's input checks
+within 0.01 ps and its output setup within 7.1 ps. Two gaps remain, and the
+chip must cover both.
 
-- A view has one clock-to-output table per port, the late one, which the
-  timer uses for hold as well. Output hold read from the view is up to
-  150.6 ps optimistic at SS. Check the sampler's hold against the minimum
-  clock-to-output above.
+- The timer writes one clock-to-output table per output transition, from
+  the latest arrival, and uses it for hold as well. Output hold read from
+  the view was up to 150.6 ps optimistic at SS. Check the sampler's hold
+  against the minimum clock-to-output above.
 - The views carry no derates. Against the database under sign-off's
   conditions, the view reads input setup up to 100.1 ps optimistic at SS,
   because sign-off derates about 600 ps of clock tree on each side of the
@@ -634,6 +753,27 @@ output setup within 7.1 ps. Two gaps remain, and the chip must cover both.
   macro's arcs cover only a part of this, so the port budgets must be
   checked with the slacks above, or in flat timing with ``fqu_top.v``,
   ``fqu_tile.v`` and the parasitics of both levels.
+
+The top's own flow reads the tile through the tile's views, and from run
+``release-1.0-clean`` on the tile's fast (FF) view carries the early
+clock-to-output. Its tables are moved earlier by the difference between the
+database's earliest arrival and the view's value at the SDC's port load of
+5 fF, output by output and transition by transition. That moves 214 tables
+by 11.5 to 19.5 ps (``build/fqu_tile/views_ff.rpt``), so the top's repair
+and sign-off time the hold of the tiles' return data at FF from its early
+arrival. The slow
+and typical views keep the late tables, which serve setup, and setup read
+through the fast view is up to 19.5 ps optimistic where the top has about
+180 ps of slack. The macro's hand-off views under ``build/handoff`` do not
+carry this correction, so their output hold stays optimistic as the table
+shows.
+
+Flat timing of the ECO netlists of both levels with their own parasitics,
+which does not rest on the tile's views, passes in both modes in run
+``release-1.0-clean``. In functional mode it reads +5.8 ps setup and
++24.4 ps hold at SS and +4.8 ps hold at FF, and in shift mode +174.4 ps
+setup and +34.3 ps hold at SS and +11.2 ps hold at FF. Sign-off through the
+views reads the same setup at SS and +6.3 ps hold at FF.
 
 The ``shift`` views are written with ``scan_en`` free, because a clock gate
 whose SE is held at 1 passes no rising edge in the timer, which would leave
@@ -668,11 +808,13 @@ flip-flop, because the scan flip-flop has only an inverting output.
      - 86
      - the top's ``apb_clk`` registers
 
-Counts are from the scan shift simulation on the netlist after the ECO (run
-``top-reroute``), which shifted every chain end to end. That netlist still
-ran the tile chains in index order; the order above is that of the RTL
-since commit 0d7deee, with the same lengths. A load of the
-longest chain takes 15,064 shift cycles, 150.6 us at 10 ns.
+Counts are those stitched in run ``release-1.0-clean``, from the clock tree
+stage reports of both levels, and the order is that of the RTL from which
+this run was built. The scan shift simulation on this run's netlist after
+the ECO had not finished when these notes were written. The last one, on
+the netlist of run ``top-reroute``, shifted every chain end to end with the
+same lengths but with the tile chains in index order. A load of the longest
+chain takes 15,064 shift cycles, 150.6 us at 10 ns.
 
 The chip's test controller must drive the following.
 
@@ -688,8 +830,9 @@ The chip's test controller must drive the following.
   the clocks apart, was not simulated.
 
 ``scan_en`` is held constant in both SDC modes, so its own network is not
-timed by sign-off. We measured it in the shift sessions, with the SDC's
-driver and derates.
+timed by sign-off. We measured it in the shift sessions of the hand-off of
+run ``top-reroute``, with the SDC's driver and derates. The table has not
+been measured again on ``release-1.0-clean``.
 
 .. list-table:: Latest arrival of ``scan_en`` after its pin (ps)
    :header-rows: 1
@@ -720,19 +863,28 @@ possible, and no capture mode is constrained.
 Not checked
 -----------
 
-- The macro is not signed off. After the ECO, hold misses by 7.8 ps at SS
-  and 2.5 ps at FF on 17 endpoints, 83 pins exceed the slew limit and the
-  port registers spread 66.1 ps against 47.15 ps (run ``top-reroute``).
-  Layout, power, DRC, LVS and function checks were last run on the
-  database before the ECO.
+- The macro is not signed off. The top's recorded sign-off run of
+  ``release-1.0-clean`` fails routing and DRC on one corner-spacing violation on
+  M3, between ``net13816`` and ``net9262`` at (187.479, 164.058) um, where
+  the router had reported the ECO database clean. Every other check that
+  had finished passed, among them setup (+5.8 ps at SS), hold (+6.3 ps at
+  FF), slew, port register skew, IR drop, LVS, equivalence and the bench.
+  DRC and the mutants were still running when these notes were written,
+  and the top's release run had not started.
 - The SRAMs have typical-only models, derated by 10% in the SDC, and no
   layout. The GDS keeps them as empty cells, which the chip must fill with
   the SRAM layouts.
-- Power and IR drop come from the database before the ECO. Power is an
-  estimate. The IR analysis fed the M9 straps as ideal sources, not from
-  bumps at 50 um.
+- Power and IR drop are estimates. The power figures are still those of run
+  ``top-reroute`` on the database before the ECO. The IR analysis fed the
+  M9 straps as ideal sources, not from bumps at 50 um.
+- The hand-off of ``release-1.0-clean`` had not been written. The
+  abstract's blocked area, the clock table, the port slacks per port group,
+  the clock-to-output table, the view comparison and the ``scan_en``
+  arrivals are those of run ``top-reroute``.
 - The abstract carries no antenna data for the pins.
 - The views carry no derates, and their output hold is optimistic, as shown
   above. The port comparison covers at most two ports of each group.
 - ``scan_en`` is not timed, the shift views keep ``scan_en`` free, and no
-  capture mode is constrained. Flat timing was run in functional mode only.
+  capture mode is constrained. Flat timing was run at SS and FF, not at TT.
+- The scan shift simulation and the four-state reset simulation had not
+  been run on the netlists of ``release-1.0-clean``.

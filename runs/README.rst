@@ -324,6 +324,28 @@ macros.
      - 0 router, sign-off DRC pass
      - 8360
 
+   * - ``release-1.0-clean``
+     - 2e04fc7 (tile stages to the finish at 4c5feaa)
+     - fqu_tile
+     - GDS after the ECO (SLVT swap, 3 cells to slower flavours for hold)
+     - +19.6
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router, sign-off DRC pass
+     - 7145
+
+   * - ``release-1.0-clean``
+     - 2e04fc7
+     - fqu_top
+     - GDS after the ECO and its flavour session (205 cells to SLVT, 8 to slower flavours for hold)
+     - +5.8 (flow)
+     - 0
+     - +6.3 (FF, flow)
+     - 0
+     - 0 router; sign-off routing 1 corner spacing on M3
+     - 8563
+
 Records
 -------
 
@@ -344,3 +366,4 @@ Records
 - ``release-1.0.rst``: the top to GDS with the clock trim, its recorded sign-off run, the own checks and the hand-off views.
 - ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction, and the port registers' clock trim on global routes (run ``release-1.0``).
 - ``top-enable-copy.rst``: the merge slot gates' own enable logic against the last setup miss, and the tile's hold ECO that was taken back.
+- ``release-1.0-clean.rst``: both levels from an empty build folder in one ``make signoff``, the tile's hold by flavour, the tile's fast view with its early clock-to-output, and the sign-off runs.

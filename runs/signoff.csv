@@ -6,25 +6,25 @@ fqu_tile,core_area_um2,12092.7
 fqu_tile,die_area_um2,12602.4
 fqu_tile,excepted_endpoints,0
 fqu_tile,exceptions,2
-fqu_tile,hold_slack_ns,0.001072
+fqu_tile,hold_slack_ns,0.006051
 fqu_tile,period_ns,0.943
-fqu_tile,power_mw,5.61995
+fqu_tile,power_mw,5.61994
 fqu_tile,setup_slack_ns,0.019611
 fqu_tile,synth_cells,44342
 fqu_tile,timed_endpoints,30434
 fqu_tile,wire_length_um,234686
 fqu_top,bench_wave_cycles,8
 fqu_top,bench_wave_cycles_p16,28.4
-fqu_top,cell_area_um2,8360.26
+fqu_top,cell_area_um2,8563.08
 fqu_top,core_area_um2,136711
 fqu_top,die_area_um2,138318
 fqu_top,excepted_endpoints,2260
 fqu_top,exceptions,30
-fqu_top,hold_slack_ns,0.002004
+fqu_top,hold_slack_ns,0.006266
 fqu_top,max_delays_ns,0.943
 fqu_top,period_ns,0.943
-fqu_top,power_mw,74.182
-fqu_top,setup_slack_ns,0.01551
+fqu_top,power_mw,119.498
+fqu_top,setup_slack_ns,0.00582
 fqu_top,synth_cells,35008
-fqu_top,timed_endpoints,51042
-fqu_top,wire_length_um,751406
+fqu_top,timed_endpoints,51000
+fqu_top,wire_length_um,772730

@@ -8,25 +8,23 @@ mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
 as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
 SRAM macros, placed 96 times on the chip.
 
-![Routed top level, run top-enable-copy after its ECO](runs/fqu_top_top-enable-copy.png)
+![Routed top level, run release-1.0-clean after its ECO](runs/fqu_top_release-1.0-clean.png)
 
-Release 1.0 is not made: the top is not signed off. The tile has SIGNOFF
-PASS in its recorded run (27 checks) and in its release run (28 checks,
-`signoff run signoff/fqu_tile.toml --release`), on the tile of run
-`release-1.0` (commit 0d7deee), which run `top-enable-copy` keeps. The top
-of run `top-enable-copy` (commit e2e6026) meets setup and hold after its
-ECO: the merge slots' clock gates now get enable logic of their own ahead
-of placement, which took the last setup miss (-20.2 ps at SS, the far
-tiles' return valid into the gate copies' enables) away, and cells that
-still failed on the extraction of the ECO's wires moved to SLVT. Its
-recorded sign-off run passes 26 checks, DRC and LVS among them, and fails
-electrical (slew at two scan enable buffers' inputs, 0.340 ns against
-0.32 ns), levels (the tile's sign-off run is on an earlier stream of the
-same tile GDS and was not repeated) and slack only on a pending row for
-setup that no longer covered a failure, removed since (run record
-`top-enable-copy`). Flat timing passes at SS in both modes and
-misses hold at FF by 6.0 ps on the tiles' return data into the merge. The open items are in
-`signoff/pending`.
+Release 1.0 is not made: the top is not signed off. Run
+`release-1.0-clean` rebuilt both levels from an empty build folder in one
+`make signoff SIGNOFF_RELEASE=1` at commit 2e04fc7 (the tile's stages up
+to its finish came from a `make tile` of the same inputs just before). The
+tile has SIGNOFF PASS in its recorded run (27 checks) and its release run
+(28 checks), with hold at FF now +6.1 ps after three cells moved to a
+slower flavour. The top meets setup (+5.8 ps at SS) and hold (+6.3 ps at
+FF) after its ECO in the flow, and its recorded sign-off run passes every
+timing check, electrical included (27 checks pass, setup +5.8 ps and hold
++6.3 ps), but fails routing and DRC on one corner-spacing violation on M3
+that the router had not reported (run record `release-1.0-clean`). Flat timing with the eight tiles passes in
+both modes at SS and FF (hold +4.8 ps at FF, functional), since the tile's
+fast view now carries the early clock-to-output. The open items are in
+`signoff/pending`. The top's release run and this run's hand-off views were
+not completed.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed twice
 for a named reason: the register file's rotating allocation (0418807, a
@@ -38,25 +36,25 @@ review finding) and the order of the top's scan chains through the tiles
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, tile, placed | 943 ps, WNS >= -47 ps | +47.9 ps | `trial-placement`, bae4a02 |
-| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +5.9 ps (density 0.45) | `top-enable-copy`, e2e6026 |
+| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +8.2 ps (density 0.45) | `release-1.0-clean`, 2e04fc7 |
 | Sustained rate, p <= 4, 8 keys | 8.0 cycles a wave | 8.0 | bench `test=workload`, `tile-closure` sign-off |
 | Sustained rate, p = 16 | 32.0 cycles a wave | 28.4 | bench `test=p16`, `tile-closure` sign-off |
-| Tile cells | about 25,000 (50,000 locked) | 44,342 at synthesis, 46,332 final | `release-1.0-attempt`, 0d7deee |
-| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros); 49,204 final after the ECO | `release-1.0-attempt`, 0d7deee; `top-enable-copy`, e2e6026 |
-| Macro cells | none set | 419,860 (eight tiles of `release-1.0-attempt` and the top of `top-enable-copy`) | both |
-| Tile outline | 1:2, 56% at the floorplan, die at most 12,700 um2 | 79.38 x 158.76 um, 55.6%, 12,602 um2 | `release-1.0-attempt`, 0d7deee |
-| Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 | `release-1.0-attempt`, 0d7deee |
-| Tile setup at SS, routed | WNS >= 0 | +19.6 ps | `release-1.0-attempt`, 0d7deee |
-| Tile hold at FF, routed | WNS >= 0 | +1.1 ps | `release-1.0-attempt`, 0d7deee |
-| Top setup at SS, routed | WNS >= 0 | met after the ECO (sign-off slack check; the flow reads +14.8 ps); -20.5 ps before it | `top-enable-copy`, e2e6026 |
-| Top hold at SS and FF | no violation | met (sign-off slack check after the ECO; the flow reads +16.4 ps SS, +2.0 ps FF) | `top-enable-copy`, e2e6026 |
-| Top port registers' clock | within 47.15 ps of the registers' mean | -22.5 to +20.6 ps SS, -14.0 to +16.2 ps FF (flow, after the ECO); sign-off clocks check passes | `top-enable-copy`, e2e6026 |
-| Top routing | no overflow, no router violation | 0 and 0; sign-off routing and LVS checks pass | `top-enable-copy`, e2e6026 |
-| SLVT share | at most 28% per level | tile 0%, top 113 cells (0.2%) | `release-1.0-attempt`, `top-enable-copy` |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top 2.313%, estimate (typical-only SRAM models) | `release-1.0-attempt`; `top-enable-copy`, e2e6026 |
-| Tile power, workload | none set | 5.62 mW | `release-1.0-attempt`, 0d7deee |
-| Top power, workload | none set | 120.4 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0`, 307d9db |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded and release runs of `release-1.0`); top FAIL, 26 checks passed, failed electrical (two slews), levels (tile run on an earlier GDS stream) and slack only on a stale pending row | `top-enable-copy`, e2e6026 |
+| Tile cells | about 25,000 (50,000 locked) | 44,342 at synthesis, 46,332 final | `release-1.0-clean`, 2e04fc7 |
+| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros); 51,687 final after the ECO | `release-1.0-clean`, 2e04fc7 |
+| Macro cells | none set | 422,343 (eight tiles and the top) | `release-1.0-clean`, 2e04fc7 |
+| Tile outline | 1:2, 56% at the floorplan, die at most 12,700 um2 | 79.38 x 158.76 um, 55.6%, 12,602 um2 | `release-1.0-clean`, 2e04fc7 |
+| Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 | `release-1.0-clean`, 2e04fc7 |
+| Tile setup at SS, routed | WNS >= 0 | +19.6 ps | `release-1.0-clean`, 2e04fc7 |
+| Tile hold at FF, routed | WNS >= 0 | +6.1 ps (3 cells moved to a slower flavour in the ECO) | `release-1.0-clean`, 2e04fc7 |
+| Top setup at SS, routed | WNS >= 0 | +5.8 ps after the ECO (sign-off and flow); -22.7 ps before it | `release-1.0-clean`, 2e04fc7 |
+| Top hold at SS and FF | no violation | +6.3 ps at FF (sign-off), +24.7 ps at SS (flow); flat timing +4.8 ps at FF | `release-1.0-clean`, 2e04fc7 |
+| Top port registers' clock | within 47.15 ps of the registers' mean | -23.1 to +11.6 ps SS, -19.1 to +9.3 ps FF (flow, after the ECO); sign-off port skew 25.4 ps, clocks check passes | `release-1.0-clean`, 2e04fc7 |
+| Top routing | no overflow, no router violation | 0 and 0 in the flow; sign-off routing and DRC find one M3 corner-spacing violation | `release-1.0-clean`, 2e04fc7 |
+| SLVT share | at most 28% per level | tile 0%, top 205 cells (0.4%) | `release-1.0-clean`, 2e04fc7 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top 2.317%, estimate (typical-only SRAM models) | `release-1.0-clean`, 2e04fc7 |
+| Tile power, workload | none set | 5.62 mW | `release-1.0-clean`, 2e04fc7 |
+| Top power, workload | none set | 119.5 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0-clean`, 2e04fc7 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded and release runs); top FAIL, 27 checks passed, failed routing and drc on one M3 corner spacing | `release-1.0-clean`, 2e04fc7 |
 
 The tile's final count is 1,990 cells over its synthesis, from the scan
 stitching, the clock tree and repair. Both levels are far over their
@@ -84,8 +82,8 @@ extraction rules stands for every corner), the SDC of every mode, pin and
 clock reports, and a check of each view against its database at a sample
 of ports. `build/handoff/manifest.json` names each file with its checksum,
 the commit and the run. Views are built, never committed. The chip team's
-notes are in doc/integration.rst. In this release attempt the views were
-built for the tile only, since the top was not routed.
+notes are in doc/integration.rst. The views of run `release-1.0-clean`
+were not completed, so the hand-off tables there keep earlier figures.
 
 ## Layout of the repository
 
