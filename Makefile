@@ -25,7 +25,7 @@ SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
 LATE_SCRIPTS = flow/scan_stitch.tcl flow/stage_report.tcl flow/write_layout.tcl
 # Scripts that only the ECO stages read.
 ECO_SCRIPTS = flow/slvt_swap.tcl flow/hold_flavour.tcl flow/eco_route.tcl
-FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/stream_gds.py $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/*.*))
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/early_outputs.tcl flow/stream_gds.py $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/*.*))
 helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*) $(wildcard flow/$(1)/cts_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
@@ -180,7 +180,7 @@ $(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(TOP)/6_final.gds
 # Each Liberty view comes from a session with its corner alone loaded, on
 # the database after the ECO, which the top's layout takes.
 $(TILE)/views.hash: $(TILE)/8_eco.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(TILE)/8_eco.spef flow/views.tcl flow/common.tcl $(call constraints,fqu_tile)
+	@scripts/stage_hash.sh $@ $< $(TILE)/8_eco.spef flow/views.tcl flow/early_outputs.tcl flow/common.tcl $(call constraints,fqu_tile)
 
 $(VIEWS) &: $(TILE)/views.hash
 	@mkdir -p $(TILE)/views
@@ -310,7 +310,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 3
 HANDOFF_RUN ?= unnamed
-HANDOFF_SCRIPTS = flow/common.tcl flow/handoff/abstract.tcl flow/handoff/views.tcl flow/handoff/check.tcl
+HANDOFF_SCRIPTS = flow/common.tcl flow/early_outputs.tcl flow/handoff/abstract.tcl flow/handoff/views.tcl flow/handoff/check.tcl
 
 handoff: $(HANDOFF)/manifest.json
 

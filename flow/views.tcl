@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/early_outputs.tcl
 
 set corner $::env(FLOW_CORNER)
 set views_dir $::env(FLOW_OUT)
@@ -37,89 +38,23 @@ unset_timing_derate
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
 # FAST VIEW: EARLY CLOCK-TO-OUTPUT
-# The timer writes one clock-to-output table for each output transition,
-# from the latest arrival, which it also uses for hold. At FF, where the top
-# checks hold, the view read ret_data[54] at 224.3 ps where the database's
-# earliest arrival is 210.1 ps (falling output, 5 fF), and the top's
-# repair missed hold on the return data that flat timing found. The fast
-# view's tables are moved earlier by the difference at the SDC's port load,
-# output by output and transition by transition; a view that is already
-# earlier stays. Setup at FF is then read up to that much optimistic, where
-# the top has about 300 ps of slack.
-proc table_value {loads values load} {
-  set last [expr {[llength $loads] - 1}]
-  set i 0
-  while {$i < $last - 1 && $load > [lindex $loads [expr {$i + 1}]]} {
-    incr i
-  }
-  lassign [lrange $loads $i [expr {$i + 1}]] x0 x1
-  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-}
-
-proc early_clock_to_output {lib_file early load} {
-  set channel [open $lib_file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set shifts {}
-  set pin ""
-  set edge 0
-  set rf ""
-  set out {}
-  foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-      set pin $name
-      set edge 0
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-      set edge 0
-    } elseif {[regexp {timing_type : rising_edge;} $line]} {
-      set edge 1
-    } elseif {$edge && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
-    } elseif {$edge && $rf ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
-      set loads [lmap value [split $text ,] {string trim $value}]
-    } elseif {$edge && $rf ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent text]} {
-      set values [lmap value [split $text ,] {string trim $value}]
-      if {[dict exists $early $pin $rf]} {
-        set shift [expr {min(0.0, [dict get $early $pin $rf] - [table_value $loads $values $load])}]
-        lappend shifts $shift
-        set line "${indent}values(\"[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]\");"
-      }
-      set rf ""
-    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-      set rf ""
-    }
-    lappend out $line
-  }
-  set channel [open $lib_file w]
-  puts -nonewline $channel [join $out "\n"]
-  close $channel
-  return $shifts
-}
-
+# At FF, where the top checks hold, the view read ret_data[54] at 224.3 ps
+# where the database's earliest arrival is 210.1 ps (falling output, 5 fF),
+# and the top's repair missed hold on the return data that flat timing
+# found. The fast view's tables are moved earlier by the difference at the
+# SDC's port load (flow/early_outputs.tcl). Setup at FF is then read up to
+# that much optimistic, where the top has about 300 ps of slack.
 set early_shifts {}
 if {$corner eq "ff"} {
   set view_load 5.0
   set_load $view_load [all_outputs]
   read_spef [file rootname $::env(FLOW_IN)].spef
-  set early [dict create]
-  foreach port [all_outputs] {
-    foreach rf {rise fall} {
-      set ends [find_timing_paths -${rf}_to $port -path_delay min -unconstrained -group_path_count 1]
-      if {[llength $ends] == 0} {
-        continue
-      }
-      set end [lindex $ends 0]
-      if {[get_property $end startpoint_clock] in {NULL {}}} {
-        continue
-      }
-      dict set early [get_full_name $port] $rf [get_property [lindex [get_property $end points] end] arrival]
-    }
-  }
-  set early_shifts [early_clock_to_output $views_dir/${level}_$corner.lib $early $view_load]
+  set early_shifts [early_clock_to_output $views_dir/${level}_$corner.lib [early_output_arrivals] $view_load]
   if {[llength $early_shifts] == 0} {
     error "views: no clock-to-output table of the fast view was matched"
   }
 }
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   set physical_only {}

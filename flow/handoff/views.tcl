@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/early_outputs.tcl
 
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
@@ -55,6 +56,30 @@ write_timing_model -library_name $view_name -cell_name $level $handoff_dir/$view
 # VIEW CONDITIONS
 # The view holds neither the port drivers nor the derates.
 unset_timing_derate
+
+# FAST VIEW: EARLY CLOCK-TO-OUTPUT
+# The timer writes each clock-to-output table from the latest arrival and
+# uses it for hold as well, which reads output hold at the next level too
+# optimistic (14.2 ps on the tile's ret_data[54] at FF). The FF views, which
+# the next level's hold is judged on, are moved to the database's earliest
+# arrival at the SDC's port load of 5 fF (flow/early_outputs.tcl). Their
+# setup at FF is then read that much optimistic; the SS and TT views keep
+# the latest arrival, and their output hold stays optimistic.
+set early_shifts {}
+if {$corner eq "ff"} {
+  set view_load 5.0
+  set_load $view_load [all_outputs]
+  read_spef $spef
+  set early_shifts [early_clock_to_output $handoff_dir/$view_name.lib [early_output_arrivals] $view_load]
+  if {[llength $early_shifts] == 0} {
+    error "handoff: no clock-to-output table of the fast view was matched"
+  }
+  set sorted [lsort -real $early_shifts]
+  set report [open $report_dir/early_outputs_${corner}_$mode.rpt w]
+  puts $report [format "early clock-to-output  %d tables, moved %.1f to %.1f ps" \
+    [llength $early_shifts] [lindex $sorted 0] [lindex $sorted end]]
+  close $report
+}
 
 # CLOCK ARRIVALS
 # Latency of every register and macro clock pin from the clock port, at the
