@@ -11,8 +11,10 @@ file mkdir $report_dir
 # DATABASE AT ONE CORNER
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output, which hides hold misses at the next level.
+# Every flavour is read: the ECOs leave cells in RVT and SLVT as well as
+# LVT, and a cell without its Liberty would leave its paths out of the view.
 read_db $::env(FLOW_IN)
-read_timing_views $corner {LVT SLVT}
+read_timing_views $corner {LVT SLVT RVT}
 set spef [file rootname $::env(FLOW_IN)].spef
 read_spef $spef
 
