@@ -9,16 +9,17 @@ the south edge, and its APB and scan ports sit on the west edge. Ports,
 records and registers are defined in :doc:`interface`, and the floorplan and
 clocking in :doc:`plan`.
 
-The figures below come from run ``release-1.0-clean`` (commit 2e04fc7), in
-which one ``make signoff SIGNOFF_RELEASE=1`` built both levels from an empty
-build folder. They are taken on the top's database after the ECO
-(``8_eco``), unless a table names another run. The tables that come from the
-hand-off views still carry the figures of the earlier run ``top-reroute``,
-because the views of this run had not been written yet, and each says so.
+The figures below come from run ``release-1.0-repair`` (commit 7723428),
+release 1.0: one ``make signoff SIGNOFF_RELEASE=1`` ran the recorded and
+release sign-off runs of both levels, the own checks, the floorplan checks
+and the hand-off views, on the build folder that run ``release-1.0-clean``
+had built from empty (commit 2e04fc7); ``make`` reran only the stages whose
+inputs had changed since, the top's routing repair among them. They are
+taken on the top's database after the ECO (``8_eco``), unless a table names
+another run.
 
-The macro is not signed off. The top's recorded sign-off run of
-``release-1.0-clean`` fails routing and DRC on one corner-spacing violation, as
-listed under Not checked. The tile passes sign-off in the same run.
+Both levels are signed off: SIGNOFF PASS for ``fqu_tile`` (recorded and
+release runs) and for ``fqu_top`` (recorded and release runs).
 
 Deliverables
 ------------
@@ -82,9 +83,8 @@ Outline and placement
    * - Supply pins
      - ``VDD`` and ``VSS`` straps on M8 (horizontal) and M9 (vertical)
 
-The outline, pins and supply straps were read from the ECO database of run
-``release-1.0-clean``. The blocked area is that of the abstract of run
-``top-reroute``, because this run's abstract had not been written yet.
+The outline, pins, supply straps and blocked area were read from the
+hand-off abstract of run ``release-1.0-repair`` (``fqu_top.lef``).
 
 The macro must be placed with its south edge against the sampler front end,
 so only R0 and MY are allowed. MX and R180 turn the sampler pins to the
@@ -120,7 +120,7 @@ Pins
 Every signal pin is 0.024 x 0.240 um and touches the outline. The full list
 is ``reports/pins.tsv``. The order follows :doc:`interface`, section Pin
 order. The positions below are those of the ECO database of run
-``release-1.0-clean``, and they are unchanged from run ``top-reroute``.
+``release-1.0-repair``.
 
 .. list-table:: South edge, M5, west to east
    :header-rows: 1
@@ -268,7 +268,7 @@ tiles join it on their M6 pins from the M7 straps.
      - x = 3.08 + 8 k
      - y 1.07 to 398.53
 
-The straps above are those of the ECO database of run ``release-1.0-clean``.
+The straps above are those of the ECO database of run ``release-1.0-repair``.
 The chip joins the macro on its M9 straps, from bumps over them or from its
 own M9 straps continuing the pattern past the outline. The straps end inside
 the outline, so the chip cannot abut them at the edge.
@@ -299,7 +299,7 @@ fit in what is left of the 3%.
      - 0.54%
 
 The top's figures are from its recorded sign-off run of
-``release-1.0-clean`` on the database after the ECO, with the worst drop on
+``release-1.0-repair`` on the database after the ECO, with the worst drop on
 both rails at the response buffer's ``u_resp_buffer.u_rf_hi.u_macro``. The
 tile's figures are from the tile's own sign-off run in the same build. The
 analysis takes 6 mW per ``fakeram7_64x256`` and 3 mW per
@@ -309,7 +309,7 @@ levels together, although they lie in different places.
 
 The macro draws 119.5 mW on the workload run (``test=workload``, TT,
 functional mode) in the top's recorded sign-off run of
-``release-1.0-clean``, on the database after the ECO. This includes
+``release-1.0-repair``, on the database after the ECO. This includes
 98.6 mW in the tiles and SRAMs, 11.3 mW in the top's clock network and
 0.88 mW of the top's leakage. Each tile draws 5.62 mW in its own sign-off
 run. It is an estimate, because the SRAMs have typical-only models. The 96
@@ -336,9 +336,9 @@ Clocks
 
 The clocks are asynchronous to each other. Each has its own tree inside the
 macro, so the chip delivers each to its pin without balancing it to the
-other. The sink counts are those of sign-off in run ``release-1.0-clean``.
+other. The sink counts are those of sign-off in run ``release-1.0-repair``.
 
-.. list-table:: Insertion delay from the clock pin, rising edge (ps)
+.. list-table:: Insertion delay from the clock pin, rising edge (ps), hand-off views of run ``release-1.0-repair``
    :header-rows: 1
 
    * - Sinks
@@ -346,59 +346,51 @@ other. The sink counts are those of sign-off in run ``release-1.0-clean``.
      - TT
      - FF
    * - ``clk``, top registers, min / mean / max
-     - 447.1 / 524.9 / 601.9
-     - 353.4 / 409.3 / 467.3
-     - 301.7 / 345.0 / 392.4
+     - 507.1 / 564.4 / 667.5
+     - 383.2 / 433.4 / 523.0
+     - 313.0 / 358.4 / 440.5
    * - ``clk``, tile clock pins
-     - 264.9 to 343.0
-     - 211.0 to 283.6
-     - 181.4 to 250.3
+     - 276.1 to 380.2
+     - 212.8 to 307.0
+     - 177.0 to 263.3
    * - ``clk``, inside a tile, min / mean / max
-     - 194.7 / 224.0 / 250.2
-     - 146.7 / 168.7 / 188.7
-     - 119.1 / 137.0 / 153.6
+     - 196.6 / 229.6 / 272.1
+     - 148.4 / 172.8 / 203.6
+     - 120.8 / 140.3 / 164.1
    * - ``clk``, SRAM clock pins
-     - 436.3 to 483.9
-     - 343.3 to 377.8
-     - 292.1 to 318.0
+     - 470.9 to 554.5
+     - 355.0 to 426.4
+     - 288.9 to 352.6
    * - ``apb_clk``, registers, min / mean / max
-     - 61.2 / 64.1 / 67.3
-     - 46.4 / 48.7 / 51.3
-     - 37.8 / 40.0 / 42.2
+     - 60.3 / 64.3 / 69.1
+     - 45.6 / 48.8 / 52.8
+     - 36.9 / 40.0 / 43.6
 
-The table above still holds the figures of the views of run
-``top-reroute``, because the views of ``release-1.0-clean`` had not been
-written yet. Its latencies are those that the timing views carry, from the
-database with its parasitics, without derates and without a driver on the
-clock pin. Min and max are the early and late arrivals. A tile's registers
-see the sum of its pin latency and its inner delay, 459.6 to 593.2 ps at SS
-in that run.
-
-The clock tree of ``release-1.0-clean`` is later. Its sign-off, with 5%
-derates and a BUFx2 on the clock pin, puts the mean of the top's ``clk``
-registers at 605.1 ps (SS), 458.1 ps (TT) and 374.5 ps (FF), where run
-``top-reroute`` had 561.5, 431.9 and 359.8 ps. The flow's report after the
-ECO puts the tile clock pins at 318.3 to 417.7 ps at SS and 194.4 to
-277.3 ps at FF, with 234.4 ps (SS) and 142.4 ps (FF) of insertion delay
-inside a tile. The table must be taken again from this run's views before
-the chip balances to it.
+The latencies are those that the timing views carry, from the database with
+its parasitics, without derates and without a driver on the clock pin
+(reports ``clocks_CORNER_MODE.rpt``; shift mode gives the same figures). Min
+and max are the early and late arrivals. A tile's registers see the sum of
+its pin latency and its inner delay, 472.7 to 652.3 ps at SS. Sign-off of
+the same database, with 5% derates and a BUFx2 on the clock pin, puts the
+mean of the top's ``clk`` registers at 605.1 ps (SS), 458.1 ps (TT) and
+374.5 ps (FF).
 
 The port budgets count from the mean arrival at the registers, so the chip
 must clock the sampler's registers that face the macro at that mean. Every
 difference between the two comes out of the budgets. Sign-off requires the
 registers on port paths to lie within 5% of the period (47.15 ps) of the
-mean. In run ``release-1.0-clean`` the flow's report after the ECO puts the
-1,181 port registers between -23.1 and +11.6 ps of it at SS and
-between -19.1 and +9.3 ps at FF, and sign-off's clocks check passes. Run
-``top-reroute`` had reached 66.1 ps.
+mean. The flow's report after the ECO (run ``release-1.0-clean``, the same
+database) puts the 1,181 port registers between -23.1 and +11.6 ps of it at
+SS and between -19.1 and +9.3 ps at FF, and sign-off's clocks check of run
+``release-1.0-repair`` passes with a port skew of 25.4 ps.
 
 The views give the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_clk``. The timer adds them
 only to a propagated clock, so the chip must time the macro with propagated
-clocks. At TT and FF the view's ``max_clock_tree_path`` on ``clk`` read
-the latest tile clock pin in run ``top-reroute`` (283.6 and 250.3 ps), not
-the latest register, so a tree builder should balance to the register
-latencies instead.
+clocks. On ``clk`` the views of run ``release-1.0-repair`` give 470.9 /
+667.5 ps (SS), 355.0 / 523.0 ps (TT) and 288.9 / 440.5 ps (FF): the maximum
+is the latest register at every corner, and the minimum the earliest SRAM
+clock pin, not the earliest tile clock pin.
 
 Resets
 ------
@@ -477,7 +469,7 @@ inside 425 ps. A minimum of 0 means the sampler's own registers must hold
 for their hold time past that arrival, with the macro's minimum
 clock-to-output below.
 
-.. list-table:: Worst slack at the ports under the budgets, functional mode (ps)
+.. list-table:: Worst slack at the ports under the budgets, functional mode, hand-off sessions of run ``release-1.0-repair`` (ps)
    :header-rows: 1
 
    * - Ports
@@ -486,85 +478,84 @@ clock-to-output below.
      - Setup FF
      - Hold FF
    * - ``req_valid``
-     - 7.8
-     - 204.8
-     - 228.3
-     - 125.9
+     - 14.0
+     - 146.3
+     - 183.2
+     - 117.2
    * - ``req_data``
-     - 81.4
-     - 23.4
-     - 200.1
-     - 18.5
+     - 102.4
+     - 24.0
+     - 298.6
+     - 13.6
    * - ``req_lane_mask``
-     - 132.9
-     - 77.7
-     - 284.4
-     - 56.2
-   * - ``req_tex``
-     - 167.5
-     - 93.9
-     - 298.9
-     - 55.9
-   * - ``req_gran``
-     - 165.3
-     - 117.0
-     - 293.9
-     - 70.7
-   * - ``resp_ready``
-     - 53.7
-     - 149.2
-     - 210.2
+     - 147.4
+     - 114.2
+     - 305.7
      - 79.4
+   * - ``req_tex``
+     - 181.9
+     - 71.2
+     - 312.5
+     - 56.5
+   * - ``req_gran``
+     - 213.1
+     - 62.4
+     - 339.1
+     - 49.7
+   * - ``resp_ready``
+     - 32.4
+     - 146.8
+     - 184.2
+     - 82.8
    * - ``req_ready``
-     - 133.3
-     - 232.2
-     - 242.4
-     - 148.8
+     - 114.8
+     - 278.2
+     - 254.0
+     - 165.1
    * - ``resp_valid``
-     - 108.1
-     - 206.8
-     - 243.6
-     - 125.5
+     - 91.6
+     - 240.5
+     - 254.5
+     - 136.4
    * - ``resp_data``
-     - 57.1
-     - 206.1
-     - 242.3
-     - 107.0
-   * - ``apb_p*`` inputs
-     - 1623.8
-     - 26.2
-     - 2020.0
-     - 8.6
-   * - ``apb_p*`` outputs
-     - 2261.0
-     - 96.1
-     - 2364.2
-     - 45.8
+     - 91.1
+     - 200.6
+     - 237.9
+     - 106.3
+   * - ``apb_p* inputs``
+     - 1614.1
+     - 42.1
+     - 2011.0
+     - 16.0
+   * - ``apb_p* outputs``
+     - 2268.9
+     - 97.5
+     - 2364.4
+     - 46.3
    * - ``scan_in``
-     - 215.0
-     - 32.2
-     - 354.9
-     - 11.8
+     - 226.1
+     - 49.2
+     - 350.6
+     - 19.2
    * - ``scan_out``
-     - 48.2
-     - 84.3
-     - 211.5
-     - 44.5
+     - 291.8
+     - 112.2
+     - 421.1
+     - 54.9
 
-The table still holds the figures of run ``top-reroute``, from the hand-off
-sessions on that run's database, because the hand-off of
-``release-1.0-clean`` had not run yet. These slacks are the database's own
-under sign-off's conditions, and in that run they equalled sign-off's
-figures on the ports compared (``req_valid`` 7.80 ps, ``resp_data[121]``
-57.09 ps and ``resp_valid`` hold 206.76 ps at SS).
+These slacks are the database's own under sign-off's conditions (port
+drivers and derates given back after the view was written), for the worst
+setup and the worst hold port of each group (reports
+``sample_CORNER_MODE.tsv``). They equal sign-off's figures on the ports
+compared: ``req_valid`` setup 14.0 ps and ``req_data`` hold 24.0 ps at SS,
+``req_data`` hold 13.6 ps at FF.
 
-Sign-off of ``release-1.0-clean`` reports every endpoint with its worst
+Sign-off of ``release-1.0-repair`` reports every endpoint with its worst
 path. At the output ports this gives the full figure, and for an input port
 only the endpoints where a path from that port is the worst, so an input's
-own worst slack can be lower. Note that ``resp_ready`` has less setup slack
-than in run ``top-reroute``.
+own worst slack can be lower.
 
-.. list-table:: Sign-off's worst slack at the ports, run ``release-1.0-clean``, functional mode (ps)
+.. list-table:: Sign-off's worst slack at the ports, run ``release-1.0-repair``, functional mode (ps)
    :header-rows: 1
 
    * - Ports
@@ -639,9 +630,9 @@ than in run ``top-reroute``.
      - 54.9
 
 A chip budget that takes more of the cycle than ours fits while it stays
-inside these slacks at both corners. Until the hand-off sessions of this
-run give each input its own figure, its slack is known only to be at least
-the macro's worst, +5.8 ps setup at SS and +6.3 ps hold at FF.
+inside these slacks at both corners. The first table gives the worst port
+of each group at SS and FF; every port's own slack is at least the macro's
+worst, +5.8 ps setup at SS and +6.3 ps hold at FF.
 
 .. list-table:: Clock-to-output from the ``clk`` or ``apb_clk`` pin, 5 fF load (ps)
    :header-rows: 1
@@ -652,31 +643,29 @@ the macro's worst, +5.8 ps setup at SS and +6.3 ps hold at FF.
      - FF min
      - FF max
    * - ``req_ready``
-     - 760.2
-     - 866.4
-     - 500.8
-     - 580.7
+     - 847.1
+     - 922.9
+     - 535.4
+     - 588.4
    * - ``resp_valid``
-     - 732.2
-     - 889.0
-     - 475.0
-     - 578.3
+     - 807.9
+     - 945.6
+     - 505.1
+     - 588.0
    * - ``resp_data``
-     - 738.0
-     - 936.6
-     - 459.4
-     - 580.8
+     - 766.6
+     - 941.5
+     - 473.5
+     - 603.8
    * - ``apb_prdata``
-     - 171.5
-     - 199.6
-     - 95.3
-     - 109.1
+     - 174.6
+     - 221.9
+     - 96.8
+     - 119.8
 
 The minimum is that of the port with the least hold slack, and the maximum
-that of the port with the least setup slack, both without derates. The
-table is still that of the hand-off sessions of run ``top-reroute``. The
-later clock tree of ``release-1.0-clean`` moves these figures, and they
-must be taken again from its hand-off.
+that of the port with the least setup slack, both without derates, in the hand-off sessions of run
+``release-1.0-repair`` (reports ``sample_CORNER_func.tsv``).
 
 A chip whose budgets differ beyond these slacks needs the macro closed
 again. The budgets stand in ``constraints/fqu_top/func.sdc`` and
@@ -697,7 +686,7 @@ from the arrivals and required times found in the database, and compare it
 with the database timed without derates and drivers, as the view was
 written, and with sign-off's derates and drivers.
 
-.. list-table:: Largest difference of the view's slack, functional mode, positive where the view is optimistic (ps)
+.. list-table:: Largest difference of the view's slack, functional mode, positive where the view is optimistic, hand-off views of run ``release-1.0-repair`` (ps)
    :header-rows: 1
 
    * - Check
@@ -709,45 +698,52 @@ written, and with sign-off's derates and drivers.
      - FF, derated
    * - Input setup
      - 0.0
-     - +100.1
+     - +110.4
      - 0.0
-     - +73.3
+     - +80.9
      - 0.0
-     - +57.9
+     - +64.4
    * - Input hold
      - 0.0
-     - +49.1
+     - +52.4
      - 0.0
-     - +38.8
+     - +40.7
      - 0.0
-     - +33.3
+     - +34.7
    * - Output setup
-     - -7.1
-     - +23.7
-     - -4.6
-     - +18.6
-     - -3.4
-     - +15.9
+     - -9.1
+     - +22.2
+     - -7.2
+     - +17.6
+     - +66.8
+     - +78.0
    * - Output hold
-     - +150.6
-     - +152.4
-     - +116.5
-     - +118.0
-     - +96.8
-     - +97.8
+     - +127.8
+     - +132.3
+     - +93.7
+     - +97.2
+     - +5.3
+     - +13.5
 
-The table holds the comparison of the views of run ``top-reroute``. The
-views of ``release-1.0-clean`` had not been written yet, and they are made
-the same way. In that run the views reproduced the database's input checks
-within 0.01 ps and its output setup within 7.1 ps. Two gaps remain, and the
-chip must cover both.
+The views reproduce the database's input checks within 0.01 ps at every
+corner, and its output setup at SS and TT within 9.1 ps (reports
+``check_CORNER_MODE.rpt`` and ``.tsv``). Three gaps remain, and the chip
+must cover them.
 
 - The timer writes one clock-to-output table per output transition, from
-  the latest arrival, and uses it for hold as well. Output hold read from
-  the view was up to 150.6 ps optimistic at SS. Check the sampler's hold
-  against the minimum clock-to-output above.
+  the latest arrival, and uses it for hold as well. In the SS and TT views
+  output hold reads up to 127.8 ps (SS, ``resp_valid``) and 93.7 ps (TT)
+  optimistic. The FF views are corrected: each table is moved to the
+  database's earliest arrival at the SDC's port load of 5 fF (344 tables,
+  by 2.8 to 65.3 ps, report ``early_outputs_ff_MODE.rpt``), and output hold
+  at FF then reads within 5.3 ps of the database (``resp_valid``). Judge the
+  sampler's hold on the FF views, or against the minimum clock-to-output
+  above.
+- The same correction makes output setup in the FF views up to 66.8 ps
+  optimistic (``resp_valid``). Judge setup on the SS views, where the
+  macro's outputs have their least slack.
 - The views carry no derates. Against the database under sign-off's
-  conditions, the view reads input setup up to 100.1 ps optimistic at SS,
+  conditions, the view reads input setup up to 110.4 ps optimistic at SS,
   because sign-off derates about 600 ps of clock tree on each side of the
   check by 5% and adds a BUFx2 at the input. The chip's derates on the
   macro's arcs cover only a part of this, so the port budgets must be
@@ -764,13 +760,12 @@ and sign-off time the hold of the tiles' return data at FF from its early
 arrival. The slow
 and typical views keep the late tables, which serve setup, and setup read
 through the fast view is up to 19.5 ps optimistic where the top has about
-180 ps of slack. The macro's hand-off views under ``build/handoff`` do not
-carry this correction, so their output hold stays optimistic as the table
-shows.
+180 ps of slack. The macro's hand-off views under ``build/handoff`` carry
+the same correction in their FF views, from run ``release-1.0-repair`` on.
 
 Flat timing of the ECO netlists of both levels with their own parasitics,
 which does not rest on the tile's views, passes in both modes in run
-``release-1.0-clean``. In functional mode it reads +5.8 ps setup and
+``release-1.0-repair``. In functional mode it reads +5.8 ps setup and
 +24.4 ps hold at SS and +4.8 ps hold at FF, and in shift mode +174.4 ps
 setup and +34.3 ps hold at SS and +11.2 ps hold at FF. Sign-off through the
 views reads the same setup at SS and +6.3 ps hold at FF.
@@ -810,10 +805,9 @@ flip-flop, because the scan flip-flop has only an inverting output.
 
 Counts are those stitched in run ``release-1.0-clean``, from the clock tree
 stage reports of both levels, and the order is that of the RTL from which
-this run was built. The scan shift simulation on this run's netlist after
-the ECO had not finished when these notes were written. The last one, on
-the netlist of run ``top-reroute``, shifted every chain end to end with the
-same lengths but with the tile chains in index order. A load of the longest
+this run was built. The scan shift simulation of run ``release-1.0-repair``
+on the netlists after the ECO shifted every chain end to end with these
+lengths (18 checks passed). A load of the longest
 chain takes 15,064 shift cycles, 150.6 us at 10 ns.
 
 The chip's test controller must drive the following.
@@ -831,8 +825,7 @@ The chip's test controller must drive the following.
 
 ``scan_en`` is held constant in both SDC modes, so its own network is not
 timed by sign-off. We measured it in the shift sessions of the hand-off of
-run ``top-reroute``, with the SDC's driver and derates. The table has not
-been measured again on ``release-1.0-clean``.
+run ``release-1.0-repair``, with the SDC's driver and derates.
 
 .. list-table:: Latest arrival of ``scan_en`` after its pin (ps)
    :header-rows: 1
@@ -841,20 +834,20 @@ been measured again on ``release-1.0-clean``.
      - SS
      - TT
      - FF
-   * - farthest scan flip-flop of the top (``column_lane[455]``)
-     - 4,586
-     - 3,328
-     - 2,783
-   * - farthest tile pin (``u_tile_7/scan_en``)
-     - 3,894
-     - 2,848
-     - 2,388
-   * - from a tile's pin to its farthest scan flip-flop
-     - 2,038
-     - 1,566
-     - 1,307
+   * - farthest scan flip-flop of the top (``u_merge.g_store[0].g_slot[8].data[20]``)
+     - 4,541
+     - 3,362
+     - 2,810
+   * - farthest tile pin (``u_tile_3/scan_en``)
+     - 3,582
+     - 2,665
+     - 2,237
+   * - from a tile's pin to its farthest scan flip-flop (``u_ctx_rf.entry_word[1824]``)
+     - 1,751
+     - 1,340
+     - 1,114
 
-The farthest flip-flop in a tile therefore sees ``scan_en`` about 5.9 ns
+The farthest flip-flop in a tile therefore sees ``scan_en`` about 5.3 ns
 after the pin at SS. The controller must change ``scan_en`` only with the
 clocks stopped and leave a full shift period of 10 ns before the next edge.
 Capture at the functional clock right after ``scan_en`` falls is not
@@ -863,28 +856,29 @@ possible, and no capture mode is constrained.
 Not checked
 -----------
 
-- The macro is not signed off. The top's recorded sign-off run of
-  ``release-1.0-clean`` fails routing and DRC on one corner-spacing violation on
-  M3, between ``net13816`` and ``net9262`` at (187.479, 164.058) um, where
-  the router had reported the ECO database clean. Every other check that
-  had finished passed, among them setup (+5.8 ps at SS), hold (+6.3 ps at
-  FF), slew, port register skew, IR drop, LVS, equivalence and the bench.
-  DRC and the mutants were still running when these notes were written,
-  and the top's release run had not started.
+- The tile's flow views (``build/fqu_tile/views``, which the top's flow and
+  sign-off read) were written with the LVT Liberty alone, while the tile's
+  ECO leaves three cells in RVT. Two of them lie on the path from the
+  tile's ``rst_n`` to ``g_lane_pipe[0].u_raster.rst_n``, so these views
+  have no timing arc at ``rst_n`` and neither the top's flow nor its
+  sign-off timed the eight paths from the top's reset register into the
+  tiles. Flat timing, which reads every flavour, times them with +336.5 ps
+  setup at SS and +84.1 ps hold at FF (run record ``release-1.0-repair``).
+  The hand-off views read every flavour.
+- The router's checker, run on a window around the repaired net, also
+  reports a corner spacing on M3 between ``net9043`` and a clock leaf net
+  at (185.53, 165.88) um, stub ends 36 nm apart on neighbouring tracks,
+  which sign-off's routing check and its DRC did not report. The DRC deck
+  ran on 280 of the die's 1,400 windows of 10 um.
 - The SRAMs have typical-only models, derated by 10% in the SDC, and no
   layout. The GDS keeps them as empty cells, which the chip must fill with
   the SRAM layouts.
-- Power and IR drop are estimates. The power figures are still those of run
-  ``top-reroute`` on the database before the ECO. The IR analysis fed the
-  M9 straps as ideal sources, not from bumps at 50 um.
-- The hand-off of ``release-1.0-clean`` had not been written. The
-  abstract's blocked area, the clock table, the port slacks per port group,
-  the clock-to-output table, the view comparison and the ``scan_en``
-  arrivals are those of run ``top-reroute``.
+- Power and IR drop are estimates (typical-only SRAM models). The IR
+  analysis fed the M9 straps as ideal sources, not from bumps at 50 um.
 - The abstract carries no antenna data for the pins.
-- The views carry no derates, and their output hold is optimistic, as shown
-  above. The port comparison covers at most two ports of each group.
-- ``scan_en`` is not timed, the shift views keep ``scan_en`` free, and no
-  capture mode is constrained. Flat timing was run at SS and FF, not at TT.
-- The scan shift simulation and the four-state reset simulation had not
-  been run on the netlists of ``release-1.0-clean``.
+- The views carry no derates. Output hold in the SS and TT views and output
+  setup in the FF views are optimistic, as shown above. The port
+  comparison covers at most two ports of each group.
+- ``scan_en`` is not timed by sign-off, the shift views keep ``scan_en``
+  free, and no capture mode is constrained. Flat timing was run at SS and
+  FF, not at TT.

@@ -346,6 +346,18 @@ macros.
      - 0 router; sign-off routing 1 corner spacing on M3
      - 8563
 
+   * - ``release-1.0-repair``
+     - 7723428 (databases of ``release-1.0-clean``)
+     - fqu_top
+     - GDS after the ECO, its flavour session and the routing repair of one net
+     - +5.8 (sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 router; sign-off routing and DRC pass
+     - 8563
+
+
 Records
 -------
 
@@ -367,3 +379,4 @@ Records
 - ``top-route-clock.rst``: the top's clock at global routing against the tree stage and against extraction, and the port registers' clock trim on global routes (run ``release-1.0``).
 - ``top-enable-copy.rst``: the merge slot gates' own enable logic against the last setup miss, and the tile's hold ECO that was taken back.
 - ``release-1.0-clean.rst``: both levels from an empty build folder in one ``make signoff``, the tile's hold by flavour, the tile's fast view with its early clock-to-output, and the sign-off runs.
+- ``release-1.0-repair.rst``: the top's routing repair of one M3 corner spacing, and release 1.0: recorded and release sign-off runs of both levels PASS in one ``make signoff``.

@@ -8,23 +8,24 @@ mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
 as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
 SRAM macros, placed 96 times on the chip.
 
-![Routed top level, run release-1.0-clean after its ECO](runs/fqu_top_release-1.0-clean.png)
+![Routed top level, run release-1.0-repair](runs/fqu_top_release-1.0-repair.png)
 
-Release 1.0 is not made: the top is not signed off. Run
-`release-1.0-clean` rebuilt both levels from an empty build folder in one
-`make signoff SIGNOFF_RELEASE=1` at commit 2e04fc7 (the tile's stages up
-to its finish came from a `make tile` of the same inputs just before). The
-tile has SIGNOFF PASS in its recorded run (27 checks) and its release run
-(28 checks), with hold at FF now +6.1 ps after three cells moved to a
-slower flavour. The top meets setup (+5.8 ps at SS) and hold (+6.3 ps at
-FF) after its ECO in the flow, and its recorded sign-off run passes every
-timing check, electrical included (27 checks pass, setup +5.8 ps and hold
-+6.3 ps), but fails routing and DRC on one corner-spacing violation on M3
-that the router had not reported (run record `release-1.0-clean`). Flat timing with the eight tiles passes in
-both modes at SS and FF (hold +4.8 ps at FF, functional), since the tile's
-fast view now carries the early clock-to-output. The open items are in
-`signoff/pending`. The top's release run and this run's hand-off views were
-not completed.
+Release 1.0 is run `release-1.0-repair` at commit 7723428: both levels are
+signed off. One `make signoff SIGNOFF_RELEASE=1` (3 h 8 min) gave SIGNOFF
+PASS for `fqu_tile` in its recorded (27 checks) and release (28) runs and
+for `fqu_top` in its recorded (29) and release (30) runs, passed flat timing
+in both modes at SS and FF, the four-state reset simulation (94 checks), the
+scan shift (18) and the floorplan checks, and built the hand-off views with
+their manifest. It ran on the build folder that run `release-1.0-clean` had
+built from an empty folder at commit 2e04fc7; `make` reran only the stages
+whose inputs had changed in content since: the tile's views
+(byte-identical), the top's new routing repair session, which draws one ECO
+hold buffer net again to remove an M3 corner spacing, and the top's GDS.
+`signoff/pending` is empty. Open weakness: the tile's flow views were
+written without the RVT Liberty, so they carry no arc at the tile's `rst_n`
+and the top's flow and sign-off did not time the reset paths into the
+tiles; flat timing times them (+336.5 ps setup at SS, +84.1 ps hold at FF).
+See runs/release-1.0-repair.rst and doc/integration.rst, Not checked.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed twice
 for a named reason: the register file's rotating allocation (0418807, a
@@ -44,17 +45,17 @@ review finding) and the order of the top's scan chains through the tiles
 | Macro cells | none set | 422,343 (eight tiles and the top) | `release-1.0-clean`, 2e04fc7 |
 | Tile outline | 1:2, 56% at the floorplan, die at most 12,700 um2 | 79.38 x 158.76 um, 55.6%, 12,602 um2 | `release-1.0-clean`, 2e04fc7 |
 | Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 | `release-1.0-clean`, 2e04fc7 |
-| Tile setup at SS, routed | WNS >= 0 | +19.6 ps | `release-1.0-clean`, 2e04fc7 |
-| Tile hold at FF, routed | WNS >= 0 | +6.1 ps (3 cells moved to a slower flavour in the ECO) | `release-1.0-clean`, 2e04fc7 |
-| Top setup at SS, routed | WNS >= 0 | +5.8 ps after the ECO (sign-off and flow); -22.7 ps before it | `release-1.0-clean`, 2e04fc7 |
-| Top hold at SS and FF | no violation | +6.3 ps at FF (sign-off), +24.7 ps at SS (flow); flat timing +4.8 ps at FF | `release-1.0-clean`, 2e04fc7 |
-| Top port registers' clock | within 47.15 ps of the registers' mean | -23.1 to +11.6 ps SS, -19.1 to +9.3 ps FF (flow, after the ECO); sign-off port skew 25.4 ps, clocks check passes | `release-1.0-clean`, 2e04fc7 |
-| Top routing | no overflow, no router violation | 0 and 0 in the flow; sign-off routing and DRC find one M3 corner-spacing violation | `release-1.0-clean`, 2e04fc7 |
+| Tile setup at SS, routed | WNS >= 0 | +19.6 ps (flow and sign-off) | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
+| Tile hold at FF, routed | WNS >= 0 | +6.1 ps (3 cells moved to a slower flavour in the ECO; flow and sign-off) | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
+| Top setup at SS, routed | WNS >= 0 | +5.8 ps after the ECO (sign-off and flow); -22.7 ps before it | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
+| Top hold at SS and FF | no violation | +6.3 ps at FF (sign-off), +24.7 ps at SS (flow); flat timing +4.8 ps hold at FF | flow `release-1.0-clean`, 2e04fc7; sign-off and flat timing `release-1.0-repair`, 7723428 |
+| Top port registers' clock | within 47.15 ps of the registers' mean | -23.1 to +11.6 ps SS, -19.1 to +9.3 ps FF (flow, after the ECO); sign-off port skew 25.4 ps, clocks check passes | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
+| Top routing | no overflow, no router violation | 0 and 0 in the flow; sign-off routing 0 violations and DRC 0 markers, after the routing repair of one ECO hold buffer net | `release-1.0-repair`, 7723428 |
 | SLVT share | at most 28% per level | tile 0%, top 205 cells (0.4%) | `release-1.0-clean`, 2e04fc7 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top 2.317%, estimate (typical-only SRAM models) | `release-1.0-clean`, 2e04fc7 |
-| Tile power, workload | none set | 5.62 mW | `release-1.0-clean`, 2e04fc7 |
-| Top power, workload | none set | 119.5 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0-clean`, 2e04fc7 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded and release runs); top FAIL, 27 checks passed, failed routing and drc on one M3 corner spacing | `release-1.0-clean`, 2e04fc7 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.145%, top 2.317%, estimate (typical-only SRAM models) | `release-1.0-repair`, 7723428 |
+| Tile power, workload | none set | 5.62 mW | `release-1.0-repair`, 7723428 |
+| Top power, workload | none set | 119.5 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0-repair`, 7723428 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (recorded 27 checks, release 28); top PASS (recorded 29 checks), release 30 checks | `release-1.0-repair`, 7723428 |
 
 The tile's final count is 1,990 cells over its synthesis, from the scan
 stitching, the clock tree and repair. Both levels are far over their
@@ -82,8 +83,11 @@ extraction rules stands for every corner), the SDC of every mode, pin and
 clock reports, and a check of each view against its database at a sample
 of ports. `build/handoff/manifest.json` names each file with its checksum,
 the commit and the run. Views are built, never committed. The chip team's
-notes are in doc/integration.rst. The views of run `release-1.0-clean`
-were not completed, so the hand-off tables there keep earlier figures.
+notes are in doc/integration.rst, whose hand-off tables come from the
+views of run `release-1.0-repair`. The FF views move each clock-to-output
+table to the database's earliest arrival at the SDC's 5 fF port load, so
+that output hold reads as the database has it; the SS and TT views keep the
+latest arrival, and their output hold is optimistic.
 
 ## Layout of the repository
 
