@@ -51,6 +51,34 @@ module fqu_merge (
     end
   end
 
+  // RETURN REGISTERS
+  // A taken result is registered once in the band before it reaches the
+  // slots: the far tiles' return wires end on a plain register, and the
+  // slots' clock gates are enabled from these registers nearby. The write
+  // into a slot, and the filled, pending and written bits with it, come one
+  // cycle after the take; the handshake above still answers in the cycle of
+  // the take, so the tiles' ready loop keeps its rate.
+  logic [7:0]       taken;
+  logic [7:0][1:0]  taken_group;     // slot group: ret_index[4:3]
+  logic [7:0]       taken_store;     // store: the tile's wave, bit 0
+  logic [7:0][95:0] taken_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= take;
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_return
+    always_ff @(posedge clk) begin
+      taken_group[t] <= ret_index[t][4:3];
+      taken_store[t] <= tile_wave[t][0];
+      taken_data[t] <= ret_data[t];
+    end
+  end
+
   // WAVE STORES
   // Slot i only ever takes results from tile i mod 8. The active bit goes to
   // the pending bits and is not kept in the slot.
@@ -63,7 +91,7 @@ module fqu_merge (
     for (genvar i = 0; i < 32; i++) begin : g_slot
       logic [94:0] data;
 
-      assign slot_write[s][i] = take[i % 8] && ret_index[i % 8][4:3] == 2'(i / 8) && tile_wave[i % 8][0] == 1'(s);
+      assign slot_write[s][i] = taken[i % 8] && taken_group[i % 8] == 2'(i / 8) && taken_store[i % 8] == 1'(s);
 
       fqu_clock_gate u_gate (
         .clk         (clk),
@@ -73,7 +101,7 @@ module fqu_merge (
       );
 
       always_ff @(posedge slot_clock[s][i]) begin
-        data <= ret_data[i % 8][94:0];
+        data <= taken_data[i % 8][94:0];
       end
 
       assign slot[s][i] = data;
@@ -81,7 +109,7 @@ module fqu_merge (
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_active
-    assign result_active[i] = ret_data[i % 8][95];
+    assign result_active[i] = taken_data[i % 8][95];
   end
 
   // SLOT STATE
