@@ -228,7 +228,10 @@ repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two builds from equal databases it flipped one
+# trim buffer differently at the clock tree stage (21,830 and 21,829
+# instances mirrored, every other line of the logs equal), and every stage
+# after it parted. Cells keep the orientation of their rows.
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

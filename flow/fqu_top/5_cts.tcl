@@ -125,7 +125,10 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two builds from equal databases it flipped one
+# trim buffer differently at the clock tree stage (21,830 and 21,829
+# instances mirrored, every other line of the logs equal), and every stage
+# after it parted. Cells keep the orientation of their rows.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -75,7 +75,12 @@ proc enable_cone {net depth} {
     lappend cone {*}$cells
     set from_block [expr {$from_block || $reaches}]
   }
-  return [list [lsort -unique $cone] $from_block]
+  # Sorted by instance name: the handles' own strings hold memory
+  # addresses, so sorting them numbered the copies in a different order
+  # from one run to the next, and placement then parted from equal inputs.
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap inst $cone {$inst getName}]]
+  return [list [lmap name $names {$block findInst $name}] $from_block]
 }
 
 set enable_copies 0
