@@ -9,7 +9,10 @@ file mkdir $views_dir
 # corners loaded, every view would get the slow corner's clock-to-output,
 # which hides hold misses at the top.
 read_db $::env(FLOW_IN)
-read_timing_views $corner
+# Every flavour is read: the tile's ECO leaves RVT cells (two of them on
+# the path from rst_n), and a view without their Liberty has no arc at
+# rst_n, so that the top would not time the reset paths into the tiles.
+read_timing_views $corner {LVT SLVT RVT}
 read_spef [file rootname $::env(FLOW_IN)].spef
 
 # CONSTRAINTS
