@@ -25,7 +25,7 @@ SYNTH_SCRIPTS = flow/common.tcl flow/synth.tcl $(wildcard flow/synth_*.tcl)
 LATE_SCRIPTS = flow/scan_stitch.tcl flow/stage_report.tcl flow/write_layout.tcl
 # Scripts that only the ECO stages read.
 ECO_SCRIPTS = flow/slvt_swap.tcl flow/hold_flavour.tcl flow/eco_route.tcl
-FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/early_outputs.tcl flow/stream_gds.py $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/*.*))
+FLOW_SCRIPTS = $(filter-out flow/synth.tcl flow/synth_%.tcl flow/views.tcl flow/early_outputs.tcl flow/stream_gds.py flow/route_check.tcl $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(wildcard flow/*.*))
 helpers = $(filter-out $(wildcard flow/$(1)/[0-9]_*) $(wildcard flow/$(1)/cts_*),$(wildcard flow/$(1)/*))
 constraints = $(sort $(wildcard constraints/$(1)/*.sdc))
 stage_inputs = flow/$(1)/$(2).tcl $(FLOW_SCRIPTS) $(call helpers,$(1)) $(call constraints,$(1))
@@ -49,8 +49,8 @@ endef
 
 all: tile top
 
-tile: finish-tile eco-tile views-tile
-top: finish-top eco-top
+tile: finish-tile eco-tile views-tile route-check-tile
+top: finish-top eco-top route-check-top
 
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
@@ -60,6 +60,7 @@ cts-tile: $(TILE)/5_cts.odb
 route-tile: $(TILE)/6_route.odb
 finish-tile: $(TILE)/6_final.gds
 eco-tile: $(TILE)/8_eco.gds
+route-check-tile: $(TILE)/route_check.rpt
 views-tile: $(VIEWS)
 
 synth-top: $(TOP)/1_synth.v
@@ -70,6 +71,7 @@ cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
 finish-top: $(TOP)/6_final.gds
 eco-top: $(TOP)/8_eco.gds
+route-check-top: $(TOP)/route_check.rpt
 
 # SYNTHESIS
 build/%/1_synth.hash: FORCE
@@ -164,15 +166,27 @@ $(TILE)/8_eco.gds: $(TILE)/8_eco.odb
 # routed again.
 $(TOP)/8_eco.hash: $(TOP)/6_final.odb FORCE
 	@scripts/stage_hash.sh $@ $< $(TOP)/6_final.spef $(call late_stage_inputs,fqu_top,8_eco) $(ECO_SCRIPTS) \
-	  flow/fqu_top/8_eco_flavour.tcl flow/fqu_top/8_eco_repair.tcl
+	  flow/fqu_top/8_eco_flavour.tcl
 
-# A second session changes flavours on the ECO's extraction, and a third
-# routes again the nets that flow/fqu_top/8_eco_repair.tcl names, and
-# extracts the result.
+# A second session changes flavours on the ECO's extraction.
 $(TOP)/8_eco.odb: $(TOP)/8_eco.hash
 	$(call openroad_stage,fqu_top,8_eco,$(TOP)/6_final.odb)
 	$(call openroad_stage,fqu_top,8_eco_flavour,$(TOP)/8_eco.odb)
-	$(call openroad_stage,fqu_top,8_eco_repair,$(TOP)/8_eco.odb)
+
+# ROUTER CHECK
+# The router's checker over the whole die of each level's database after
+# the ECO; the step fails on any marker.
+# Window edges in um: the flat tile's wires fill the checker's memory
+# faster than the top's.
+route_check_window = $(if $(filter fqu_top,$(1)),80,20)
+build/%/route_check.hash: build/%/8_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/route_check.tcl flow/common.tcl
+
+build/%/route_check.rpt: build/%/route_check.hash
+	@echo "$* route check"
+	@FLOW_LEVEL=$* FLOW_IN=build/$*/8_eco.odb FLOW_OUT=$@ ROUTE_CHECK_WINDOW=$(call route_check_window,$*) \
+	  $(OPENROAD) -no_init -threads $(call threads,$*) -exit flow/route_check.tcl \
+	  > build/$*/route_check.log 2>&1 || { tail -n 30 build/$*/route_check.log; exit 1; }
 
 $(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(TOP)/6_final.gds
 	@echo "fqu_top eco gds"

@@ -40,4 +40,14 @@ python3 tests/bad_netlist.py swap-scan-link "$tile_netlist" "$out/tile_with_swap
 expect_failure "scan shift with one SI link swapped in the tile" "$out/scan_shift.log" \
   env SCAN_SHIFT_DIR="$out/scan" scripts/scan_shift.sh "$top_netlist" "$out/tile_with_swapped_link.v"
 
+# ROUTER CHECK ON A MOVED CELL
+tile_database=${3:-build/fqu_tile/8_eco.odb}
+FLOW_IN="$tile_database" FLOW_OUT="$out/moved_cell.odb" openroad -no_init -threads 2 -exit \
+  tests/cases/route_check_moved_cell.tcl > "$out/moved_cell.log" 2>&1 || exit 1
+area=$(sed -n 's/^area //p' "$out/moved_cell.log")
+[ -n "$area" ] || exit 1
+expect_failure "route check with one cell moved off its wires" "$out/route_check.log" \
+  env FLOW_LEVEL=fqu_tile FLOW_IN="$out/moved_cell.odb" FLOW_OUT="$out/route_check.rpt" \
+  ROUTE_CHECK_WINDOW=20 ROUTE_CHECK_AREA="$area" openroad -no_init -threads 4 -exit flow/route_check.tcl
+
 [ $missed -eq 0 ]
