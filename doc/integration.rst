@@ -856,6 +856,10 @@ possible, and no capture mode is constrained.
 Not checked
 -----------
 
+- These views and figures come from release 1.0's single build. A second
+  build of its commit from an empty folder parted from it at placement and
+  did not close the top (README, release status), so the views describe
+  that one layout and are not what a rebuild of the commit gives.
 - The tile's flow views (``build/fqu_tile/views``, which the top's flow and
   sign-off read) were written with the LVT Liberty alone, while the tile's
   ECO leaves three cells in RVT. Two of them lie on the path from the
@@ -865,11 +869,13 @@ Not checked
   tiles. Flat timing, which reads every flavour, times them with +336.5 ps
   setup at SS and +84.1 ps hold at FF (run record ``release-1.0-repair``).
   The hand-off views read every flavour.
-- The router's checker, run on a window around the repaired net, also
-  reports a corner spacing on M3 between ``net9043`` and a clock leaf net
-  at (185.53, 165.88) um, stub ends 36 nm apart on neighbouring tracks,
-  which sign-off's routing check and its DRC did not report. The DRC deck
-  ran on 280 of the die's 1,400 windows of 10 um.
+- The router's checker over the whole die finds 452 markers on the tile's
+  database and 373 on the top's (run record ``top-rebuild``), among them a
+  corner spacing on M3 between ``net9043`` and a clock leaf net at
+  (185.53, 165.88) um. None of them is found again when the checker's grid
+  is moved by 2 or 4 cells, and sign-off's routing check and DRC reported
+  none. They were not compared with the kit's deck. The DRC deck ran on
+  280 of the die's 1,400 windows of 10 um.
 - The SRAMs have typical-only models, derated by 10% in the SDC, and no
   layout. The GDS keeps them as empty cells, which the chip must fill with
   the SRAM layouts.

@@ -356,6 +356,26 @@ macros.
      - 0
      - 0 router; sign-off routing and DRC pass
      - 8563
+   * - ``top-rebuild`` (build A)
+     - 2a37a0a
+     - fqu_top
+     - finish (extracted), before the ECO
+     - -37.5 (route stage -62.4, record loop)
+     - -78.3
+     - -33.8 (FF, ingest entries; route stage -5.6)
+     - 0
+     - 0 router
+     - 8897
+   * - ``top-rebuild`` (builds B2, D)
+     - 00aab9f
+     - fqu_top
+     - clock tree, equal databases; route stage not finished
+     - +0.4 (clock tree)
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - n/a
+     - 8602
 
 
 Records
@@ -380,3 +400,4 @@ Records
 - ``top-enable-copy.rst``: the merge slot gates' own enable logic against the last setup miss, and the tile's hold ECO that was taken back.
 - ``release-1.0-clean.rst``: both levels from an empty build folder in one ``make signoff``, the tile's hold by flavour, the tile's fast view with its early clock-to-output, and the sign-off runs.
 - ``release-1.0-repair.rst``: the top's routing repair of one M3 corner spacing, and release 1.0: recorded and release sign-off runs of both levels PASS in one ``make signoff``.
+- ``top-rebuild.rst``: where two builds of release 1.0's top part and the two causes pinned, the merge's return register stage, and the router's checker over the whole die with its markers confirmed on moved grids.

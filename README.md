@@ -27,10 +27,44 @@ and the top's flow and sign-off did not time the reset paths into the
 tiles; flat timing times them (+336.5 ps setup at SS, +84.1 ps hold at FF).
 See runs/release-1.0-repair.rst and doc/integration.rst, Not checked.
 
-RTL freeze: declared at commit f79569a. Since then the RTL changed twice
-for a named reason: the register file's rotating allocation (0418807, a
-review finding) and the order of the top's scan chains through the tiles
-(0d7deee, the route stage's timing report).
+**Release 1.0 does not rebuild from its commit.** A clean checkout of
+5a54bad, built from an empty build folder with `make signoff
+SIGNOFF_RELEASE=1` at the Makefile's thread counts on a machine of the same
+kind, repeated the tile to the last digit (ECO +19.6 ps setup at SS, +6.1 ps
+hold at FF, 46,332 cells; SIGNOFF PASS recorded and release) and the top's
+synthesis, floorplan and power grid byte for byte, but its placement came
+out different from the same inputs (setup +4.2 ps at SS and 37,158 cells,
+against +8.2 ps and 36,987). From there the top parted from the release:
+clock tree -2.5 ps setup SS, +4.2 ps hold FF; route stage after repair
+-28.0 ps setup SS, -9.2 ps hold FF; finish -21.0 ps setup SS, -8.5 ps hold
+FF; ECO with the flavour session +13.0 ps setup SS but -15.4 ps hold at FF
+(TNS -35.8 ps, 2,391 hold buffers) and port registers' clock -19.9 to
++67.4 ps against the 47.15 ps limit. The routing repair session then
+stopped (`repair: net net13816 is not in this database`, a net of the
+release's own build) and `make signoff` ended with `fqu_top not signed
+off`. Release 1.0's top therefore stands on one build that a second build
+does not repeat; release 1.0.1 is to replace it.
+
+Toward release 1.0.1 (runs/top-rebuild.rst): two causes of the parting
+are found and pinned, an order of clock gate enable copies that followed
+memory addresses (placement) and one trim buffer that `optimize_mirroring`
+flipped in one build and not the other (clock tree stage). With both
+pinned, two builds gave equal databases through the clock tree stage;
+their route stages were stopped before the end. The merge registers the
+tiles' return data once in the band
+(2a37a0a), the tile's views carry every flavour, the routing repair stage
+that named a net of one build is gone, and `make tile` and `make top` end
+with the router's checker over the whole die. No build of the current
+commit has reached the ECO or sign-off yet.
+
+RTL freeze: declared at commit f79569a. Since then the RTL changed three
+times for a named reason: the register file's rotating allocation (0418807,
+a review finding), the order of the top's scan chains through the tiles
+(0d7deee, the route stage's timing report) and the merge's return register
+stage (2a37a0a: in two builds of release 1.0 the slot gates' enables and
+the slot data came straight from the far tiles' pins, hold at FF on that
+data was the weakest point at every stage, and the ECO placed 2,400 to
+2,700 hold buffers; the rate is unchanged).
 
 ## Targets and results
 
@@ -118,12 +152,13 @@ replaced.
 
 | Command | Does |
 |---|---|
-| `make tile` | the tile from synthesis through routing, the ECO, GDS and views |
-| `make top` | the top from synthesis through routing, the ECO and GDS, after the tile's views (12 threads; about 3 hours) |
+| `make tile` | the tile from synthesis through routing, the ECO, GDS, views and the router's check over the whole die |
+| `make top` | the top from synthesis through routing, the ECO, GDS and the router's check over the whole die, after the tile's views (12 threads; about 3 hours) |
 | `make signoff` | both levels, a recorded `signoff run` on each (the tile's while the top is built), the own checks, the floorplan checks and the hand-off views; `SIGNOFF_RELEASE=1` adds a release run of each level |
 | `make handoff` | the hand-off views of both levels from the databases after the ECO (`HANDOFF_RUN` names the run in the manifest) |
 | `tb/run_rate.sh` | the sustained rate at p = 1, 2, 4, 5, 8, 12 and 16 |
 | `make own-checks` | flat timing, four-state reset simulation and scan shift on the final netlists |
+| `tests/bad_inputs.sh` | the own checks and the router check on damaged inputs, each of which must fail |
 | `make check-tile`, `make check-top` | floorplan and target check on a placed database |
 | `tb/run_bench.sh` | all runs of the top-level bench in Verilator |
 | `python3 model/test_model.py` | model self-test |
