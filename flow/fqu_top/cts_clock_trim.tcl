@@ -117,6 +117,43 @@ proc trim_leaf_offsets {} {
   return $offsets
 }
 
+# On a detailed-routed database (the ECO) a trim buffer is taken out by
+# database edits: its loads move to its input net, and the buffer and its
+# output net go. remove_buffers stopped the ECO of run
+# release-1.0.1-attempt there (GRT-0703: no segment reaching the pin
+# position), and stopped the same way with the wires of both nets taken
+# away first. It seems to join the two nets' global routes, which the ECO's
+# session holds only as the routed database's guides; the router's source
+# was not read. The edits leave the joined net to be routed again, as the
+# caller does with every net that the trim touches.
+proc trim_remove_routed {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  if {[$output_net getBTerms] ne {}} {
+    error "clock trim: [$buffer getName] drives a port"
+  }
+  foreach net [list $input_net $output_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  return $input_net
+}
+
 # Bound and step in ps. On routes, each round measures on global routes and
 # routes its changes incrementally; otherwise one round runs on the
 # parasitics that are loaded, and the caller legalizes and routes. Returns
@@ -187,14 +224,20 @@ proc port_clock_trim {bound step rounds on_routes prefix} {
           error "clock trim: no trim buffer $name"
         }
       }
-      remove_buffers {*}$names
+      if {$on_routes} {
+        remove_buffers {*}$names
+        foreach iterm $loads {
+          lappend touched [[$iterm getNet] getName]
+        }
+      } else {
+        foreach buffer $late {
+          lappend touched [[trim_remove_routed $buffer] getName]
+        }
+      }
       foreach name $names {
         if {[$block findInst $name] ne "NULL"} {
           error "clock trim: $name was not removed"
         }
-      }
-      foreach iterm $loads {
-        lappend touched [[$iterm getNet] getName]
       }
       incr removed [llength $names]
     }
