@@ -627,7 +627,7 @@ Sizes
 The counts are those of release 1.0 (run ``release-1.0-clean``, commit
 2e04fc7, whose databases release 1.0 signed off). The scan stitching, the
 clock trees and repair add 4% to the tile and 48% to the top. The merge's
-return register stage (commit 2a37a0a) adds 816 flip-flops, and the top
+return register stage (commit 8b2d05e) adds 816 flip-flops, and the top
 synthesizes to 36,661 cells there; no build of it has reached the ECO.
 
 Both levels are far above the estimates of 25,000 and 18,000 cells, and the

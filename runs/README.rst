@@ -357,7 +357,7 @@ macros.
      - 0 router; sign-off routing and DRC pass
      - 8563
    * - ``top-rebuild`` (build A)
-     - 2a37a0a
+     - 8b2d05e and the enable copy sort (no commit)
      - fqu_top
      - finish (extracted), before the ECO
      - -37.5 (route stage -62.4, record loop)
@@ -367,7 +367,7 @@ macros.
      - 0 router
      - 8897
    * - ``top-rebuild`` (builds B2, D)
-     - 00aab9f
+     - 7e6e91e
      - fqu_top
      - clock tree, equal databases; route stage not finished
      - +0.4 (clock tree)
@@ -377,6 +377,26 @@ macros.
      - n/a
      - 8602
 
+   * - ``release-1.0.1-attempt`` (tile)
+     - 839c547
+     - fqu_tile
+     - ECO, views, router's check, recorded and release sign-off PASS
+     - +19.6
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router; 0 standing markers
+     - 7145
+   * - ``release-1.0.1-attempt`` (top, builds A and B)
+     - 839c547
+     - fqu_top
+     - finish (extracted); ECO stopped (GRT-0703)
+     - -20.8 (route stage -53.0, record loop)
+     - -66.3
+     - -34.2 (FF; route stage -49.8)
+     - 0
+     - 0 router
+     - 8886
 
 Records
 -------
@@ -401,3 +421,4 @@ Records
 - ``release-1.0-clean.rst``: both levels from an empty build folder in one ``make signoff``, the tile's hold by flavour, the tile's fast view with its early clock-to-output, and the sign-off runs.
 - ``release-1.0-repair.rst``: the top's routing repair of one M3 corner spacing, and release 1.0: recorded and release sign-off runs of both levels PASS in one ``make signoff``.
 - ``top-rebuild.rst``: where two builds of release 1.0's top part and the two causes pinned, the merge's return register stage, and the router's checker over the whole die with its markers confirmed on moved grids.
+- ``release-1.0.1-attempt.rst``: one ``make signoff SIGNOFF_RELEASE=1`` from an empty folder; the tile signed off, the top equal in two builds through the route stage and stopped in its ECO; the clock tree's spread once routed, and trials on it.

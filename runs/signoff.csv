@@ -8,7 +8,7 @@ fqu_tile,excepted_endpoints,0
 fqu_tile,exceptions,2
 fqu_tile,hold_slack_ns,0.006051
 fqu_tile,period_ns,0.943
-fqu_tile,power_mw,5.61994
+fqu_tile,power_mw,5.6162
 fqu_tile,setup_slack_ns,0.019611
 fqu_tile,synth_cells,44342
 fqu_tile,timed_endpoints,30434

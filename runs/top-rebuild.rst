@@ -26,20 +26,20 @@ Builds
      - empty (run ``release-1.0-clean``)
      - every stage
    * - A
-     - 2a37a0a
+     - 8b2d05e with the enable copy sort and the views of every flavour, ``optimize_mirroring`` still in (a working state, no commit of its own)
      - the release's tile stages copied (their inputs unchanged), top
        from synthesis
      - tile views (every flavour), top synthesis to the finish stage; its ECO was stopped
    * - B
-     - 2a37a0a
+     - as A
      - as A, started 2 minutes later, side by side with A
      - top synthesis to the clock tree; stopped in the route stage
    * - B2
-     - 00aab9f
+     - the top's flow of 7e6e91e (both pins)
      - B's folder; placement and on
      - top placement to the route stage (stopped in the route stage)
    * - D
-     - 00aab9f
+     - as B2
      - B2's placed database copied
      - top clock tree and route stage, side by side with B2 (as B2)
 
@@ -112,7 +112,7 @@ copies (``_44295__enable_copy23`` in one, ``_44359__enable_copy23`` in the
 other): the enable cone was sorted with ``lsort -unique`` on the database
 handles' strings, which hold memory addresses, so the copies were created
 in an order that changed from run to run. An unordered collection; pinned
-in 2a37a0a by sorting the cone by instance name. With the register stage
+in 7e6e91e by sorting the cone by instance name. With the register stage
 (below) the copies find no cone that reaches a tile, and placement makes
 none, but the sort stays. Builds A and B then placed to the same database
 (7dad724cacd86294).
@@ -124,12 +124,12 @@ trim buffer ``clock_trim_1749516``, in orientation only (MY against R0);
 nets and connections were equal. ``optimize_mirroring`` therefore chose
 differently once from equal inputs; run twice on the placed database alone,
 it mirrored 14,072 instances both times, so the difference shows only on
-some inputs. Its source was not read. Pinned in 00aab9f by leaving
+some inputs. Its source was not read. Pinned in 7e6e91e by leaving
 ``optimize_mirroring`` out of the top's placement and clock tree stages
 (cells keep their rows' orientation). The tile's stages still call it; the
 tile repeated to the last digit in the clean checkout and in A and B.
 
-**After both pins.** B2 placed at 00aab9f (c7700f996406ee1e, setup
+**After both pins.** B2 placed with the flow of 7e6e91e (c7700f996406ee1e, setup
 +18.6 ps at SS, 38,150 cells), and B2 and D built the clock tree from that
 database side by side: equal, 9f042b06b657e559 (setup +0.4 ps at SS, hold
 +7.4 ps at FF, 49,768 cells, 2,189 hold buffers).
@@ -145,7 +145,7 @@ stages use ``optimize_mirroring`` still and repeated in three builds.
 Return path
 -----------
 
-Commit 2a37a0a registers each taken result once in the band before the
+Commit 8b2d05e registers each taken result once in the band before the
 merge's slots (rtl/fqu_merge.sv, RETURN REGISTERS): the tile's valid after
 the handshake, the slot group, the store and the 96 data bits, 816
 flip-flops. The slot gates are then enabled from these registers beside

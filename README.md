@@ -49,19 +49,31 @@ Toward release 1.0.1 (runs/top-rebuild.rst): two causes of the parting
 are found and pinned, an order of clock gate enable copies that followed
 memory addresses (placement) and one trim buffer that `optimize_mirroring`
 flipped in one build and not the other (clock tree stage). With both
-pinned, two builds gave equal databases through the clock tree stage;
-their route stages were stopped before the end. The merge registers the
-tiles' return data once in the band
-(2a37a0a), the tile's views carry every flavour, the routing repair stage
+pinned, two builds gave equal databases through the clock tree stage.
+The merge registers the tiles' return data once in the band
+(8b2d05e), the tile's views carry every flavour, the routing repair stage
 that named a net of one build is gone, and `make tile` and `make top` end
-with the router's checker over the whole die. No build of the current
-commit has reached the ECO or sign-off yet.
+with the router's checker over the whole die.
+
+Run `release-1.0.1-attempt` (runs/release-1.0.1-attempt.rst), `make
+signoff SIGNOFF_RELEASE=1` at 839c547 from an empty build folder on a new
+machine: the tile repeated its figures and signed off (SIGNOFF PASS,
+recorded 27 checks, release 28; router's checker over the whole tile 0
+markers standing); the top's databases were equal to a second build's on
+the same machine through the route stage, and to two earlier builds' on
+another machine through the clock tree stage. The top's ECO stopped in its
+clock trim (GRT-0703, mended in 540265d), so the top is not signed off and
+release 1.0.1 is not made. The top's remaining misses come from the clock
+tree's spread once routed (80 ps between the 10th and 90th percentile of
+its sinks on global routes and in extraction, 20 ps on the clock tree
+stage's estimate): setup -20.8 ps at SS and hold -34.2 ps at FF at the
+finish stage of that run.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed three
 times for a named reason: the register file's rotating allocation (0418807,
 a review finding), the order of the top's scan chains through the tiles
 (0d7deee, the route stage's timing report) and the merge's return register
-stage (2a37a0a: in two builds of release 1.0 the slot gates' enables and
+stage (8b2d05e: in two builds of release 1.0 the slot gates' enables and
 the slot data came straight from the far tiles' pins, hold at FF on that
 data was the weakest point at every stage, and the ECO placed 2,400 to
 2,700 hold buffers; the rate is unchanged).
