@@ -324,8 +324,59 @@ database's guides; the router's source was not read. flow/fqu_top/cts_clock_trim
 routed database by database edits (loads to the input net, buffer and
 output net removed, the joined net left to be routed again, as every net
 the trim touches is); the route stage, which trims on its own global
-routes, keeps ``remove_buffers``. Run on a copy of A's finish database, the
-ECO went past the trim with this change.
+routes, keeps ``remove_buffers``.
+
+The ECO and flavour sessions of 540265d were then run by hand on a copy of
+A's finish database, in a folder of their own with A's tile (build A-eco):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - clock trim on the extracted wires
+     - 1 buffer added, 5 trim buffers removed by the new edits
+   * - repair on the finish stage's extraction
+     - 111 slew misses (41 cells resized, 12 buffers); setup on 14
+       endpoints, 16 cells to SLVT; hold on 3,002 endpoints at the 16 ps
+       margin, 3,960 hold buffers; 4,050 cells changed, 7,503 nets with new
+       guides, every signal net routed again, router 0 violations
+   * - flavour session on the ECO's extraction
+     - 185 cells to SLVT for setup, 1 slew driver to SLVT, 14 cells to a
+       slower flavour for hold (-1.2 to +7.2 ps at FF)
+   * - result (flow, extracted)
+     - setup +3.9 ps at SS (TNS 0), hold +7.2 ps at FF and +13.4 ps at SS,
+       57,403 cells, 9,176.7 um2; port registers -21.4 to +24.4 ps at SS
+   * - return path (scripts/return_path.tcl on the ECO's SPEF)
+     - from tiles: setup +170.3, hold +15.4 at FF; into slots: setup
+       +254.1, hold +12.1 at FF; none failing
+   * - router's checker over the whole top (30 windows of 80 um)
+     - 383 markers in the first pass, none found again on the moved grids:
+       0 standing; 340 s
+
+``signoff run signoff/fqu_top.toml --only timing -j 6`` on A-eco (its own
+output folder; about 12 minutes): SIGNOFF FAIL, 6 passed (corners,
+parasitics, slack, constrained, sdc, exceptions), failed clocks and
+electrical. Slack passed in every mode and corner (setup +3.9 ps, hold
++10.9 ps; 54,348 endpoints timed). The two failures:
+
+- clocks: clock slew at TT 142.69 ps against at most 60 at
+  ``u_merge.taken_data[149]/CLK``, 3 of 11,477 clock pins over, in both
+  modes. The leaf net ``clknet_leaf_128_clk_regs`` drives two return
+  registers 132 um apart (``taken_data[149]`` of tile 1 and
+  ``taken_data[330]`` of tile 3; 142.6 um half perimeter); the clock tree
+  stage built it so (the same net in ``5_cts.odb``).
+- electrical: ``scan_enable_buffer_74/A`` at 0.3236 ns (SS), 0.3227 (TT),
+  0.3242 (FF) against 0.32, in both modes, one pin.
+
+The rest of the top's sign-off (logic, layout, decks, levels, record) was
+not run on A-eco.
+
+So the flow closes this build of the top's setup and hold after the ECO, but not with a
+small ECO: 3,960 hold buffers at the 16 ps margin, against 2,391 in the
+clean checkout of release 1.0, on a finish stage that read hold TNS
+-647.5 ps at FF. How much of that the clock's spread on routes makes was
+not separated.
 
 The finished top of build A before the ECO (``fqu_top_release-1.0.1-attempt.png``,
 written by the finish stage): the eight tiles in two rows, the band between
@@ -334,9 +385,13 @@ them with the SRAMs and the merge.
 Still open
 ----------
 
-- Release 1.0.1 is not made: no build of the current commit has reached
-  the end of the ECO, the top's sign-off, the own checks, the floorplan
-  checks or the hand-off.
+- Release 1.0.1 is not made: the current commit's ECO was run by hand on
+  one copy of a finish database, not by ``make`` from an empty folder, and
+  no second build has reached the ECO; the top's full sign-off, the own
+  checks, the floorplan checks and the hand-off were not run on it.
+- Sign-off's clocks and electrical checks on A-eco: one clock leaf whose
+  two registers lie 132 um apart (clock slew 142.69 ps at TT), and one
+  scan enable buffer input 4 ps over the slew limit.
 - The clock tree's spread on routes (above): the cause is placed in the
   tree's long upper nets and the estimate it is balanced on; none of the
   trials closes it alone.

@@ -67,7 +67,14 @@ release 1.0.1 is not made. The top's remaining misses come from the clock
 tree's spread once routed (80 ps between the 10th and 90th percentile of
 its sinks on global routes and in extraction, 20 ps on the clock tree
 stage's estimate): setup -20.8 ps at SS and hold -34.2 ps at FF at the
-finish stage of that run.
+finish stage of that run. The mended ECO, run by hand on a copy of that
+finish database, closed the flow's setup (+3.9 ps at SS) and hold (+7.2 ps
+at FF) with 3,960 hold buffers, routed clean (router's checker over the
+whole top: 0 markers standing), and sign-off's timing group passed slack in
+every mode and corner but failed clocks (one clock leaf of two registers
+132 um apart, 142.69 ps of clock slew at TT) and electrical (one scan
+enable buffer input 4 ps over the slew limit). The rest of that sign-off
+was not run.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed three
 times for a named reason: the register file's rotating allocation (0418807,
