@@ -397,6 +397,16 @@ macros.
      - 0
      - 0 router
      - 8886
+   * - ``release-1.0.1-attempt`` (A-eco: the ECO of 540265d by hand on a copy of A's finish database)
+     - 540265d
+     - fqu_top
+     - ECO; sign-off timing, layout and logic groups (clocks and electrical fail)
+     - +3.9 (sign-off +3.9)
+     - 0
+     - +7.2 (FF; sign-off +10.9)
+     - n/a
+     - 0 router; 0 standing markers; sign-off routing passes
+     - 9177
 
 Records
 -------

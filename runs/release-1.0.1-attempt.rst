@@ -369,8 +369,16 @@ electrical. Slack passed in every mode and corner (setup +3.9 ps, hold
 - electrical: ``scan_enable_buffer_74/A`` at 0.3236 ns (SS), 0.3227 (TT),
   0.3242 (FF) against 0.32, in both modes, one pin.
 
-The rest of the top's sign-off (logic, layout, decks, levels, record) was
-not run on A-eco.
+On the same folder, ``--only layout -j 6``: placement, grid, macros,
+power, routing and IR passed (antenna not applicable); the power figure,
+79.585 mW, and the IR drop are estimates, since the tiles' and the SRAMs'
+power is only what their views state. ``--only logic -j 4``: structure,
+crossings and rtl passed; size and equiv failed at first because the
+folder lacked the synthesized netlist, and passed (size 2 of 2, equiv 6 of
+6) once A's ``1_synth.v`` was copied in and they were run again with
+``--only size,equiv``. Not run on A-eco: the function group (passed in CI
+on this RTL), gatesim, the decks, rebuilt, levels, goals, faults and
+record, and no whole run.
 
 So the flow closes this build of the top's setup and hold after the ECO, but not with a
 small ECO: 3,960 hold buffers at the 16 ps margin, against 2,391 in the
