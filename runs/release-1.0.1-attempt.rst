@@ -376,9 +376,11 @@ power is only what their views state. ``--only logic -j 4``: structure,
 crossings and rtl passed; size and equiv failed at first because the
 folder lacked the synthesized netlist, and passed (size 2 of 2, equiv 6 of
 6) once A's ``1_synth.v`` was copied in and they were run again with
-``--only size,equiv``. Not run on A-eco: the function group (passed in CI
-on this RTL), gatesim, the decks, rebuilt, levels, goals, faults and
-record, and no whole run.
+``--only size,equiv``. ``--only decks -j 8``: drc and lvs passed (the
+deck ran on 287 of the die's 1,435 windows; LVS traces metal and vias to
+the cells' pins, the kit having no LVS deck). Not run on A-eco: the
+function group (passed in CI on this RTL), gatesim, rebuilt, levels,
+goals, faults and record, and no whole run.
 
 So the flow closes this build of the top's setup and hold after the ECO, but not with a
 small ECO: 3,960 hold buffers at the 16 ps margin, against 2,391 in the

@@ -73,8 +73,8 @@ at FF) with 3,960 hold buffers, routed clean (router's checker over the
 whole top: 0 markers standing), and sign-off's timing group passed slack in
 every mode and corner but failed clocks (one clock leaf of two registers
 132 um apart, 142.69 ps of clock slew at TT) and electrical (one scan
-enable buffer input 4 ps over the slew limit); its layout and logic
-groups passed. No whole sign-off run was made on it.
+enable buffer input 4 ps over the slew limit); its layout, logic and
+decks groups passed. No whole sign-off run was made on it.
 
 RTL freeze: declared at commit f79569a. Since then the RTL changed three
 times for a named reason: the register file's rotating allocation (0418807,
