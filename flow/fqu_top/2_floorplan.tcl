@@ -128,16 +128,27 @@ dict for {index inst} $tiles {
 
 # WAVE BUFFER
 # Each pair sits under the two columns that it feeds, centred on the channel
-# between them. Its macros are mirrored so that their pin edges face the
-# logic channel between them, which holds the bank mux, the write data
-# fan-out, the column bus launch registers and the macros' hold buffers.
+# between them, the east pair 20.25 um east of it. Its macros are mirrored
+# so that their pin edges face the logic channel between them, which holds
+# the bank mux, the write data fan-out, the column bus launch registers and
+# the macros' hold buffers.
+# The east pair's shift widens the band between the response buffer's east
+# register file and the pair from 33.7 to 54.0 um. That part of the band
+# holds the merge's record loop and the slot key registers that it reads
+# (see the record loop placement), which had filled 60 to 88% of the
+# narrower part once the clock tree was built, and detailed routing had not
+# converged there after eight passes (3,921 violations). On trial
+# placements the part came out at 57 to 68% in 10 x 20 um bins with a shift
+# of 13.5 um, setup +9.5 ps at SS, and at 48 to 61% with 20.25 um, setup
+# -3.2 ps (run top-east-pair). The pair stays under columns 2 and 3.
 set sram_channel 14.04
+set east_pair_shift 20.25
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 set sram_y [snap [expr {$band_middle - $sram_height / 2}] $row_height]
 set pair_centres [dict create \
   west [expr {$edge + $tile_width + $channel / 2}] \
-  east [expr {$edge + 3 * $tile_width + 2.5 * $channel}]]
+  east [expr {$edge + 3 * $tile_width + 2.5 * $channel + $east_pair_shift}]]
 set pair_banks {west {b_lo a_lo} east {a_hi b_hi}}
 set pair_spans [dict create]
 dict for {side banks} $pair_banks {

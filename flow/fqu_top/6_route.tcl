@@ -96,6 +96,17 @@ global_route -start_incremental -resistance_aware
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file ${stage_base}_congestion_timing.rpt
 
+# Hold buffers and their legalisation change nets that setup repair had
+# sized for, and the incremental routes of those nets are new: in build R3
+# of run top-record-loop the record loop stood at -28.3 ps after setup
+# repair and at -81.4 ps after hold repair and its routes, behind an AO21x1
+# left driving 11.5 fF. Setup is repaired once more on the final routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+global_route -start_incremental -resistance_aware
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file ${stage_base}_congestion_final.rpt
+
 # A run that misses setup by more than a quarter of the period stops
 # before detailed routing. With layer values fitted to the top's own
 # extraction the estimate here stands near sign-off's, and the ECO repairs
@@ -112,7 +123,9 @@ if {$setup_slack < -236} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc ${stage_base}_drc.rpt -verbose 1
+# The router's markers are written after every pass, so that a run which
+# is stopped before it converges still leaves a map of where they stand.
+detailed_route -output_drc ${stage_base}_drc.rpt -drc_report_iter_step 1 -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 
 write_db $::env(FLOW_OUT)

@@ -10,13 +10,20 @@
 # After global placement the loop's logic (the backward cone of the leader
 # key's D pins through logic, ending at registers, less the slot registers)
 # is packed into the band between the response buffer's east register file
-# and the east SRAM pair, at some 38% of that box. Each cell keeps its rank
-# in x and in y among the loop's cells, so that the placer's order stands.
-# The cells are then held while global placement runs again from where it
-# stood, with the east SRAM's column kept clear, so that the other cells
-# make room and the slot registers gather by the box. The loop's cells are
-# left free for repair and legalisation afterwards. On build L2's floorplan
-# this placement read setup -4.2 ps at SS with no global routing overflow.
+# and the east SRAM pair, at some 22% of that box (54.0 um wide since the
+# floorplan moved the east pair). Each cell keeps its rank in x and in y
+# among the loop's cells, so that the placer's order stands. The cells are
+# then held while global placement runs again from where it stood, with the
+# east SRAM's column kept clear, so that the other cells make room and the
+# slot registers gather by the box. The loop's cells are left free for
+# repair and legalisation afterwards. On build L2's floorplan, with the box
+# 33.7 um wide (38%), this placement read setup -4.2 ps at SS with no global
+# routing overflow, but the box stood at 60 to 88% once the clock tree was
+# built and detailed routing did not converge there. On the floorplan with
+# the box 54.0 um wide it read -3.2 ps, the box at 48 to 61% in 10 x 20 um
+# bins; packing the logic into 33.7 um (36%) or 26.8 um (45%) of that width
+# read -3.4 and -20.4 ps, with the box at up to 70 and 76% (run
+# top-east-pair).
 # Packing the slot registers as well (65% of the box) read -53.7 ps with
 # overflow of 861, and without the SRAM's column kept clear the slot
 # registers settled above and below the SRAM, and the route stage's global
