@@ -166,12 +166,14 @@ $(TILE)/8_eco.gds: $(TILE)/8_eco.odb
 # routed again.
 $(TOP)/8_eco.hash: $(TOP)/6_final.odb FORCE
 	@scripts/stage_hash.sh $@ $< $(TOP)/6_final.spef $(call late_stage_inputs,fqu_top,8_eco) $(ECO_SCRIPTS) \
-	  flow/fqu_top/8_eco_flavour.tcl
+	  flow/fqu_top/8_eco_flavour.tcl flow/fqu_top/8_eco_fix.tcl
 
-# A second session changes flavours on the ECO's extraction.
+# A second session changes flavours on the ECO's extraction, and a third
+# mends what is left there with new cells, routing only their nets again.
 $(TOP)/8_eco.odb: $(TOP)/8_eco.hash
 	$(call openroad_stage,fqu_top,8_eco,$(TOP)/6_final.odb)
 	$(call openroad_stage,fqu_top,8_eco_flavour,$(TOP)/8_eco.odb)
+	$(call openroad_stage,fqu_top,8_eco_fix,$(TOP)/8_eco.odb)
 
 # ROUTER CHECK
 # The router's checker over the whole die of each level's database after

@@ -138,7 +138,7 @@ dict for {index inst} $tiles {
 # (see the record loop placement), which had filled 60 to 88% of the
 # narrower part once the clock tree was built, and detailed routing had not
 # converged there after eight passes (3,921 violations). On trial
-# placements the part came out at 57 to 68% in 10 x 20 um bins with a shift
+# placements the part came out at 37 to 68% in 10 x 20 um bins with a shift
 # of 13.5 um, setup +9.5 ps at SS, and at 48 to 61% with 20.25 um, setup
 # -3.2 ps (run top-east-pair). The pair stays under columns 2 and 3.
 set sram_channel 14.04

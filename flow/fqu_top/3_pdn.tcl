@@ -37,9 +37,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells fqu_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_128x64} \
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The register files are 8.4 um wide, so the core's M5 straps at 5.4 um
+# crossed each with one strap of each net, and sign-off's static analysis
+# on the bump feed read the worst drop of the top at the east register
+# file: 20.6 mV on VSS (2.94%, share 2.5%) and 17.1 mV on VDD, with up to
+# 13.2 mV on the cells between the two, where the rest of the band read
+# at most 8.1 mV (build P1 of run top-east-pair; the
+# register files' power, 8.8 mW each, is an estimate from typical-only
+# models). Their own M5 straps, every 1.08 um, cross each with eight
+# straps of each net.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 
