@@ -41,14 +41,18 @@ tee -quiet -variable fix_slews {report_check_types -max_slew -max_capacitance -v
 set fix_slew_before [regexp -all -line {\(VIOLATED\)} $fix_slews]
 
 # REPAIR
-# Slew and load with no margin, since these are the extracted wires; hold
-# to 4 ps, which covers the cells that legalisation moves a few sites and
-# the guides of the nets that they change. Setup is only read: the
-# flavour session left it at +1.2 ps in build P1, and a hold buffer on a
-# path that setup needs would show in the report below.
+# Slew and load to 10% of their limits: the ECO's extraction stands for
+# every wire that is kept, but a new wire beside an old one adds to its
+# coupling. On a copy of build P1's ECO database, repair with no margin
+# mended the net over its limit, and the wire then routed beside it up
+# the same channel took the port buffer net next to it from 39.7 to
+# 42.3 fF of wire and over the limit (337.7 ps). Hold to 4 ps, which
+# covers the new cells that legalisation moves a few sites. Setup is only
+# read: the flavour session left it at +1.2 ps in build P1, and a hold
+# buffer on a path that setup needs would show in the report below.
 remove_fillers
 global_route -start_incremental -resistance_aware
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 4
 
 # LEGALISATION AND NEW GUIDES
@@ -70,7 +74,17 @@ if {[catch {detailed_route -output_drc ${eco_base}_fix_drc.rpt -verbose 1} messa
 }
 set fix_drc [drt::detailed_route_num_drvs]
 
-eco_fill
+# Fill of the three flavours: the flavour session's RVT cells need RVT
+# fill beside them (DPL-0050), where the ECO's fill has two.
+set fix_fill_cells {}
+foreach flavour {L SL R} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fix_fill_cells ${fill}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fix_fill_cells
+check_placement -verbose
+global_connect
 write_layout $::env(FLOW_OUT) 1
 
 # REPORT
