@@ -161,8 +161,9 @@ Budgets
      - Split the 3% as 0.5% tile and 2.5% top, model each bump as points
        under its pad, and use a dense M8 and M9 mesh.
      - sign-off ir at both levels. The tile passes (0.167%, own pins).
-       The top's run fed every M9 strap as an ideal source (2.317%); the
-       bump feed is now configured and has not yet been run on a top.
+       The top on the bump feed read 2.94% on VSS at a register file in
+       build P1 of run top-east-pair and 1.82% in build P2, whose
+       register files have M5 straps of their own.
 
 Second review of the plan
 -------------------------

@@ -274,15 +274,15 @@ own M9 straps continuing the pattern past the outline. The straps end inside
 the outline, so the chip cannot abut them at the edge.
 
 The specification allows 3% static drop per rail, split as 0.5% inside a
-tile and 2.5% in the top. The figures below are from release 1.0, whose
-sign-off took every M9 strap as an ideal source along its whole length.
-They leave out the drop in the macro's own M8 and M9 mesh between bumps,
-so they are not a measure against the 2.5% share. The plan's feed, which
-sign-off now applies, takes bumps at a 50 um pitch on each rail, on a grid
-centred on the die with the VSS bumps offset by 25 um in x and y, each a
-16 um pad feeding its rail's M9 straps at points 2 um apart. No top has yet
-been analysed with that feed, so the top's drop against its share is not
-known.
+tile and 2.5% in the top. The top's figures below are from its recorded
+sign-off run in build P2 of run ``top-east-pair``, on the database after
+the ECO, with each rail fed from bumps at a 50 um pitch, on a grid centred
+on the die with the VSS bumps offset by 25 um in x and y, each a 16 um pad
+feeding its rail's M9 straps at points 2 um apart, as the plan states. The
+worst drop on both rails lies at the response buffer's
+``u_resp_buffer.u_rf_hi.u_macro``. The straps that this feed assumes are
+those of P2's database; the table of M9 straps above is from release 1.0
+and was not read again.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -293,24 +293,26 @@ known.
      - Sum
      - Left of 3% for the chip's feed
    * - ``VDD``
-     - 2.07% (14.5 mV)
-     - 0.14% (0.99 mV)
-     - 2.22%
-     - 0.78%
+     - 1.46% (10.2 mV)
+     - 0.13% (0.94 mV)
+     - 1.59%
+     - 1.41%
    * - ``VSS``
-     - 2.32% (16.2 mV)
-     - 0.14% (1.01 mV)
-     - 2.46%
-     - 0.54%
+     - 1.82% (12.8 mV)
+     - 0.17% (1.17 mV)
+     - 1.99%
+     - 1.01%
 
-The top's figures are from its recorded sign-off run of
-``release-1.0-repair`` on the database after the ECO, with the worst drop on
-both rails at the response buffer's ``u_resp_buffer.u_rf_hi.u_macro``. The
-tile's figures are from the tile's own sign-off run in the same build. The
-analysis takes 6 mW per ``fakeram7_64x256`` and 3 mW per
-``fakeregfile_128x64``, and the SRAMs have typical-only models, so the top's
-figures and the sums are estimates. The sum counts the worst drops of both
-levels together, although they lie in different places.
+The tile's figures are from its recorded sign-off run of build L2 of run
+``level-log2``, which the top's run reads. Sign-off took each
+``fakeram7_64x256`` at 9.0 mW, each ``fakeregfile_128x64`` at 8.8 mW and
+each tile at 5.64 mW, from its power analysis of the workload run. The
+SRAMs have typical-only models, so the top's figures and the sums are
+estimates. The sum counts the worst drops of both levels together,
+although they lie in different places. In build P1, whose register files
+were crossed by one M5 strap of each net, the top read 2.94% on VSS and
+the run failed; P2's register files have M5 straps of their own every
+1.08 um.
 
 The macro draws 119.5 mW on the workload run (``test=workload``, TT,
 functional mode) in the top's recorded sign-off run of
@@ -891,9 +893,9 @@ Not checked
 - The SRAMs have typical-only models, derated by 10% in the SDC, and no
   layout. The GDS keeps them as empty cells, which the chip must fill with
   the SRAM layouts.
-- Power and IR drop are estimates (typical-only SRAM models). Release 1.0's
-  IR analysis fed the M9 straps as ideal sources, not from bumps at 50 um,
-  and no top has yet been analysed from bumps.
+- Power and IR drop are estimates (typical-only SRAM models). The top's IR
+  figures are from bumps at 50 um (build P2 of run ``top-east-pair``);
+  release 1.0's had fed the M9 straps as ideal sources.
 - The abstract carries no antenna data for the pins.
 - The views carry no derates. Output hold in the SS and TT views and output
   setup in the FF views are optimistic, as shown above. The port

@@ -554,9 +554,11 @@ band beside the SRAM macros and their keep-outs. A denser band (55%, 66 um)
 overflowed global routing on M4 and M6, because every bus between the tiles,
 the SRAMs and the centre runs along it.
 
-Each SRAM pair sits under the two columns that it feeds, centred on the
-channel between them, with the west macro mirrored (MY) so that both pin
-edges face a 14 um logic channel. That channel holds the bank multiplexer,
+Each SRAM pair sits under the two columns that it feeds, with the west
+macro mirrored (MY) so that both pin edges face a 14 um logic channel. The
+west pair is centred on the channel between its columns; the east pair
+stands 20.25 um east of that centre, to widen the part of the band that
+holds the merge's record loop (below). That channel holds the bank multiplexer,
 the write data fan-out, the column bus launch registers and the macros' hold
 buffers. The two response buffer macros face each other across the egress at
 the band centre, beside the merge.
@@ -566,7 +568,11 @@ the slot keys and the two priority trees) sets the top's clock. Its logic is
 placed in the band between the east response buffer macro and the east SRAM
 pair, which no SRAM crosses, and the slot registers that it reads gather
 beside it. Spread by the placer along the band, the loop ran round the east
-SRAM pair, whose macros block M1 to M4.
+SRAM pair, whose macros block M1 to M4. With the east pair centred on its
+columns' channel that part of the band was 33.7 um wide, and the loop, its
+slot key registers and the clock tree filled 76.5% of it, and detailed
+routing had not converged after eight passes; moved by 20.25 um, the part is 54.0 um wide, and at
+placement it held 55.1% (run top-east-pair).
 
 The channels between tiles carry soft placement blockages, so only repair
 buffers go there. The request and response pins sit on the south edge in the
@@ -603,12 +609,18 @@ The tile grid has M1 and M2 followpins, M5 vertical and M6 horizontal
 straps, and its supply pins on M6. The top grid has rails and M5 and M6
 straps in the band, M7 straps over the whole die that join the band's M6 and
 the tiles' M6 pins to M8, and an M8 and M9 mesh over the whole die that
-carries the power. The static IR drop budget of 3% per rail is split as 0.5%
+carries the power. The SRAMs' M4 supply pins meet the band's M5 straps that
+cross them; the register files, 8.4 um wide, get M5 straps of their own
+every 1.08 um, since one core strap of each net crossed each of them and
+sign-off read the top's worst drop there (2.94% on VSS in run
+top-east-pair, build P1). The static IR drop budget of 3% per rail is split as 0.5%
 inside a tile and 2.5% in the top. The top is analysed with each rail fed
 from bumps at a 50 um pitch, on a grid centred on the die with the VSS
 bumps offset by 25 um in x and y. Each bump has a 16 um pad and feeds the
-M9 straps of its rail under the pad at points 2 um apart. The SRAMs are
-taken at 6 mW per ``fakeram7_64x256`` and 3 mW per ``fakeregfile_128x64``.
+M9 straps of its rail under the pad at points 2 um apart. Sign-off takes
+each macro's power from its power analysis of the workload run: 9.0 mW per
+``fakeram7_64x256`` and 8.8 mW per ``fakeregfile_128x64`` in run
+top-east-pair, estimates from typical-only models.
 
 Sizes
 -----

@@ -518,6 +518,36 @@ macros.
      - F 0, G 514 (ten rounds at placement)
      - not run
      - n/a
+   * - ``top-east-pair`` (trials S1 to S5, scratch folders)
+     - 91cdfd5 and uncommitted variants
+     - fqu_top
+     - placement, east SRAM pair moved 13.5 or 20.25 um east
+     - S3 -3.2 (kept); S1 +9.5, S2 +28.6, S4 -20.4, S5 -3.4
+     - S3 -3.8
+     - not run
+     - 0 in all (ten rounds)
+     - not run
+     - n/a
+   * - ``top-east-pair`` (P1)
+     - 6f96342 (placement and clock tree of trial S3)
+     - fqu_top
+     - ECO; sign-off run (FAIL: ir, slack, electrical)
+     - +1.2 (sign-off +1.205; route stage -16.8 after repair, finish -37.9)
+     - 0
+     - -5.4 (FF, flow and sign-off; 2 endpoints)
+     - 0
+     - 0 router (route stage converged in 7 passes, ECO in 9); 0 standing markers; sign-off DRC passes
+     - 9303.8
+   * - ``top-east-pair`` (P2)
+     - 86358fd (route stage and earlier at 6209d8d, equal inputs)
+     - fqu_top
+     - ECO with its last session; sign-off run (SIGNOFF PASS, 29 checks); own checks, SLVT, bump and floorplan checks, hand-off views
+     - +2.1 (sign-off +2.105; route stage -24.2, finish -41.9)
+     - 0
+     - +5.5 (FF, flow and sign-off +5.528, both modes)
+     - 0
+     - 0 router; 0 standing markers; sign-off DRC and LVS pass
+     - 9306.6
 
 Records
 -------
@@ -546,3 +576,4 @@ Records
 - ``top-die-cap.rst``: long nets cut in the ECO, the die capped inside the outline goal, two equal builds of the top through the ECO and their port registers' clock missed by the clock trim.
 - ``level-log2.rst``: the exact truncated log2, the bump feed and the SLVT share after the ECO; the tile signed off on a moved outline, the top's global routes missing by over 200 ps in two builds, and the causes found.
 - ``top-record-loop.rst``: the record loop's logic packed by the east register file, global routing layers by resistance, and the top built on them.
+- ``top-east-pair.rst``: the east SRAM pair moved east to widen the record loop's part of the band, the first top routed on the current RTL and its sign-off run (build P1), the register files' M5 straps and the last ECO session (build P2).

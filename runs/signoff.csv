@@ -15,16 +15,16 @@ fqu_tile,timed_endpoints,30434
 fqu_tile,wire_length_um,236407
 fqu_top,bench_wave_cycles,8
 fqu_top,bench_wave_cycles_p16,28.4
-fqu_top,cell_area_um2,8563.08
-fqu_top,core_area_um2,136711
-fqu_top,die_area_um2,138318
+fqu_top,cell_area_um2,9306.63
+fqu_top,core_area_um2,137454
+fqu_top,die_area_um2,139065
 fqu_top,excepted_endpoints,2260
 fqu_top,exceptions,30
-fqu_top,hold_slack_ns,0.006266
+fqu_top,hold_slack_ns,0.005528
 fqu_top,max_delays_ns,0.943
 fqu_top,period_ns,0.943
-fqu_top,power_mw,119.498
-fqu_top,setup_slack_ns,0.00582
-fqu_top,synth_cells,35008
-fqu_top,timed_endpoints,51000
-fqu_top,wire_length_um,772730
+fqu_top,power_mw,125.555
+fqu_top,setup_slack_ns,0.002105
+fqu_top,synth_cells,36647
+fqu_top,timed_endpoints,54340
+fqu_top,wire_length_um,846263

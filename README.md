@@ -8,7 +8,7 @@ mip level. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C,
 as a hard macro of eight `fqu_tile` partitions, the `fqu_top` logic and six
 SRAM macros, placed 96 times on the chip.
 
-![Routed top level, run release-1.0-repair](runs/fqu_top_release-1.0-repair.png)
+![Routed top level, run top-east-pair, build P2](runs/fqu_top_top-east-pair.png)
 
 Release 1.0 is run `release-1.0-repair` at commit 7723428: both levels are
 signed off. One `make signoff SIGNOFF_RELEASE=1` (3 h 8 min) gave SIGNOFF
@@ -25,31 +25,37 @@ their manifest. Release 1.0 has three known faults:
   (cdc36c9).
 - Its top IR figure (2.317%) comes from an analysis that fed every M9 strap
   as an ideal source. Sign-off now feeds the top from bumps at a 50 um
-  pitch, as the plan states (b87c805), and no top has been analysed so.
+  pitch, as the plan states (b87c805); the top of build P2 of run
+  `top-east-pair` reads 1.82% so.
 - It does not rebuild from its commit: a second build from an empty folder
   repeated the tile and the top through its power grid, but its placement
   differed and its top missed port skew and hold (runs/top-rebuild.rst).
 
-No macro is signed off on the current RTL, but its tile is. Run
+Both levels are signed off on the current RTL, in separate builds and
+not yet in one release run. Run
 `level-log2` (runs/level-log2.rst) built the tile at cdc36c9 and again at
 490fa51 on the fixed outline of 79.38 x 158.76 um (SIGNOFF PASS, 27 checks,
 setup +5.5 ps at SS, hold +6.3 ps at FF, IR 0.167%); the same tile signed
-off with equal figures twice more in run `top-record-loop`. The top was not
-routed on the current RTL. Run `level-log2` found two causes of its misses
-on global routes (-235 ps of setup, -117 ps of hold): the merge's record
-loop spread round the east SRAM pair, and clock nets that global routing
-took round the SRAMs on M4. Run `top-record-loop` (runs/top-record-loop.rst)
-mends both at global routing: the loop's logic is packed by the east
-register file after global placement (placement -4.2 ps at SS, was
--39.3), and global routing assigns layers by resistance, in its incremental
-sessions too. The top's global routes then read -56.0 ps of setup and
--10.1 ps of hold before repair, and -81.4 ps and +2.0 ps after it, with no
-overflow. Detailed routing did not converge (3,921 violations after eight
-passes) with the loop's box filled to 60 to 88% of its area, which is taken
-as the cause but not shown, and the build was stopped. Trials that lowered the box's density either spread
-the loop (-93.0 ps at the clock tree stage) or pushed the slot registers
-across the east SRAMs, where global routing again kept overflow. These are
-the open items of the top's layout.
+off with equal figures three more times in runs `top-record-loop` and
+`top-east-pair`. The top's misses on the current RTL came from the merge's
+record loop, which spread round the east SRAM pair, and from clock nets
+that global routing took round the SRAMs. Run `top-record-loop`
+(runs/top-record-loop.rst) packs the loop's logic between the east register
+file and the east SRAM pair after global placement, and routes globally by
+resistance; its detailed routing did not converge with that part of the
+band filled to 60 to 88%. Run `top-east-pair` (runs/top-east-pair.rst)
+moves the east SRAM pair 20.25 um east, which widens that part from 33.7 to
+54.0 um. Its build P1 (6f96342) was the first top routed on the current
+RTL; its sign-off run failed hold at FF (two endpoints, -5.4 ps), one pin
+2.7 ps over the slew limit, and IR (2.94% on VSS at the east register file
+against the top's 2.5% share). Build P2 (86358fd) gives the register files
+M5 straps of their own and adds a last ECO session for what the flavour
+session leaves: SIGNOFF PASS fqu_top (29 checks), setup +2.1 ps at SS,
+hold +5.5 ps at FF, IR 1.82% on VSS and 1.46% on VDD from bumps at 50 um,
+0.67% SLVT; the own checks, the floorplan, SLVT and bump checks and the
+hand-off views passed or were built on it. P2 was built by `make top` in a
+second checkout of 86358fd and its sign-off run and checks were started by
+hand there, not by one `make signoff`; no release run was made.
 
 The run records in runs/ hold the history of the builds and their causes.
 RTL freeze was declared at commit f79569a. Since then the RTL changed four
@@ -63,25 +69,25 @@ the merge's return register stage (8b2d05e) and the exact truncated log2
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, tile, placed | 943 ps, WNS >= -47 ps | +47.9 ps | `trial-placement`, bae4a02 |
-| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +8.2 ps (density 0.45); -4.2 ps with the exact log2 and the record loop packed | `release-1.0-clean`, 2e04fc7; `top-record-loop` R2, ba9fe92 |
+| Core clock at SS, top, placed | 943 ps, WNS >= -47 ps | +8.2 ps (density 0.45); -3.2 ps with the exact log2, the record loop packed and the east SRAM pair moved | `release-1.0-clean`, 2e04fc7; `top-east-pair` P2, 86358fd |
 | Sustained rate, p <= 4, 8 keys | 8.0 cycles a wave | 8.0 | bench `test=workload`, `tile-closure` sign-off |
 | Sustained rate, p = 16 | 32.0 cycles a wave | 28.4 | bench `test=p16`, `tile-closure` sign-off |
 | Tile cells | about 25,000 (50,000 locked) | 44,342 at synthesis, 46,332 final (release 1.0); 44,218 at synthesis, 46,607 final with the exact log2 | `release-1.0-clean`, 2e04fc7; `level-log2` L2, 490fa51 |
-| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros); 51,687 final after the ECO | `release-1.0-clean`, 2e04fc7 |
+| Top's own cells | about 18,000 (36,000 locked) | 35,022 at synthesis (with 14 macros), 51,687 final after the ECO (release 1.0); 36,647 at synthesis (sign-off's count), 55,803 final with the exact log2 | `release-1.0-clean`, 2e04fc7; `top-east-pair` P2, 86358fd |
 | Macro cells | none set | 422,343 (eight tiles and the top) | `release-1.0-clean`, 2e04fc7 |
 | Tile outline | 1:2, 56% at the floorplan, die at most 12,700 um2 | 79.38 x 158.76 um, 12,602 um2, now fixed; 55.6% (release 1.0), 55.4% with the exact log2 | `release-1.0-clean`, 2e04fc7; 490fa51 |
-| Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 | `release-1.0-clean`, 2e04fc7 |
+| Top die | at most 139,200 um2 | 346.14 x 399.60 um, 138,318 um2 (release 1.0); 346.14 x 401.76 um, 139,065 um2 on the fixed tile outline | `release-1.0-clean`, 2e04fc7; `top-east-pair` P2, 86358fd |
 | Tile setup at SS, routed | WNS >= 0 | +19.6 ps (flow and sign-off) | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
 | Tile hold at FF, routed | WNS >= 0 | +6.1 ps (3 cells moved to a slower flavour in the ECO; flow and sign-off) | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
-| Top setup at SS, routed | WNS >= 0 | +5.8 ps after the ECO (sign-off and flow); -22.7 ps before it | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
-| Top hold at SS and FF | no violation | +6.3 ps at FF (sign-off), +24.7 ps at SS (flow); flat timing +4.8 ps hold at FF | flow `release-1.0-clean`, 2e04fc7; sign-off and flat timing `release-1.0-repair`, 7723428 |
-| Top port registers' clock | within 47.15 ps of the registers' mean | -23.1 to +11.6 ps SS, -19.1 to +9.3 ps FF (flow, after the ECO); sign-off port skew 25.4 ps, clocks check passes | flow `release-1.0-clean`, 2e04fc7; sign-off `release-1.0-repair`, 7723428 |
-| Top routing | no overflow, no router violation | 0 and 0 in the flow; sign-off routing 0 violations and DRC 0 markers, after the routing repair of one ECO hold buffer net | `release-1.0-repair`, 7723428 |
-| SLVT share | at most 28% per level, on each level's database after the ECO | tile 0 of 46,592 cells (L2; 128 of 46,356, 0.28%, in L1) by `check_slvt`; top not measured yet (release 1.0's ECO had swapped 205 cells) | `level-log2` L1, cdc36c9 and L2, 490fa51 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.167% (own pins); top not measured on the bump feed. Release 1.0's top read 2.317% with every M9 strap an ideal source, which is no measure against the share | tile `level-log2` L2, 490fa51; top `release-1.0-repair`, 7723428 |
+| Top setup at SS, routed | WNS >= 0 | +5.8 ps after the ECO (release 1.0); +2.1 ps after the ECO with the exact log2 (sign-off +2.105 ps and flow), -41.9 ps before it | `release-1.0-repair`, 7723428; `top-east-pair` P2, 86358fd |
+| Top hold at SS and FF | no violation | +6.3 ps at FF (release 1.0, sign-off); +5.5 ps at FF (sign-off +5.528 ps and flow, both modes), +14.1 ps at SS (flow); flat timing hold +17.5 ps at SS and +5.3 ps at FF (functional), +10.7 ps at FF (shift) | `release-1.0-repair`, 7723428; `top-east-pair` P2, 86358fd |
+| Top port registers' clock | within 47.15 ps of the registers' mean | -26.0 to +15.3 ps SS, -15.9 to +13.4 ps FF (flow, after the ECO); sign-off clocks check passes | `top-east-pair` P2, 86358fd |
+| Top routing | no overflow, no router violation | 0 and 0 in the flow (route stage converged in seven passes); router's check 0 standing markers; sign-off routing and DRC pass | `top-east-pair` P2, 86358fd |
+| SLVT share | at most 28% per level, on each level's database after the ECO | tile 0 of 46,592 cells (L2) by `check_slvt`; top 372 of 55,659 cells, 0.67% | `level-log2` L2, 490fa51; `top-east-pair` P2, 86358fd |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.167% (own pins); top 1.82% VSS, 1.46% VDD from bumps at 50 um, estimate (typical-only SRAM models); 2.94% in build P1 before the register files' M5 straps | tile `level-log2` L2, 490fa51; top `top-east-pair` P2, 86358fd |
 | Tile power, workload | none set | 5.62 mW | `release-1.0-repair`, 7723428 |
-| Top power, workload | none set | 119.5 mW with the eight tiles, estimate (typical-only SRAM models) | `release-1.0-repair`, 7723428 |
-| Sign-off | SIGNOFF PASS at both levels | release 1.0: tile PASS (recorded 27 checks, release 28), top PASS (recorded 29 checks), release 30 checks. Current RTL: tile PASS (recorded 27), top not built | `release-1.0-repair`, 7723428; `level-log2` L2, 490fa51 |
+| Top power, workload | none set | 125.6 mW with the eight tiles, estimate (typical-only SRAM models) | `top-east-pair` P2, 86358fd |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: tile PASS (recorded 27 checks, release 28), top PASS (recorded 29, release 30). Current RTL: tile PASS (recorded 27), top PASS (recorded 29), in separate builds; no release run | `release-1.0-repair`, 7723428; `level-log2` L2, 490fa51, again in `top-east-pair`; `top-east-pair` P2, 86358fd |
 
 The tile's final count is 1,990 cells over its synthesis, from the scan
 stitching, the clock tree and repair. Both levels are far over their
